@@ -49,8 +49,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(PDN_STACK_COLUMNS) -cut_pitch [list $cut_pitch $cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch $cut_pitch]
 
-# banks: their M4 supply pins straight up to the M9 straps that cross them
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells $::env(BANK_MASTER) -orient {R0 MY} -halo {0 0 0 0}
+# banks: their M4 supply pins straight up to the M9 straps that cross them. The core grid's M8 straps stop
+# at the halo: without one, a strap ended 25 nm from the M8 pad of a bank stack at the bank's edge, a notch
+# that the deck's M8.S.5 spacing rule flagged at sign-off.
+set bank_halo $::env(PDN_BANK_HALO)
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $::env(BANK_MASTER) -orient {R0 MY} \
+  -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
 add_pdn_connect -grid bank -layers {M4 M9} -max_columns $::env(PDN_STACK_COLUMNS) -cut_pitch [list $cut_pitch $cut_pitch]
 
 pdngen
