@@ -23,7 +23,9 @@ BACKEND_SETTINGS = \
   CLOCK_RC_LAYER=M5 \
   $(PLACE_SETTINGS)
 
-# 8 clock trees, bank clock lead, and timing repair at the slow and fast corners
+# 8 clock trees, bank clock lead, and timing repair at the slow and fast corners. The fold result registers
+# trail their banks by 45 ps at FF in the placement estimate, which in the first full pass read the bank
+# clock 22 ps earlier against those registers than the extraction did.
 CTS_SETTINGS = $(BACKEND_SETTINGS) \
   ROOT_GATE_STEP=3 \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
@@ -33,13 +35,18 @@ CTS_SETTINGS = $(BACKEND_SETTINGS) \
   CLOCK_WIRE_LENGTH=60 \
   CLOCK_DRIVERS='BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
   BANK_CLOCK_LEAD=60 \
+  FOLD_AFTER_BANK=45 \
+  BANK_SETUP_MARGIN=40 \
+  BANK_HOLD_MARGIN=10 \
   BANK_PAIR_BUFFER=BUFx12_ASAP7_75t_L \
   DELAY_BUFFER=BUFx4_ASAP7_75t_L \
-  HOLD_MARGIN=10
+  HOLD_MARGIN=20
 
 # 9 global route on M2 to M7, and repair on its parasitics
 GRT_SETTINGS = $(BACKEND_SETTINGS) \
-  HOLD_MARGIN=10
+  BANK_SETUP_MARGIN=40 \
+  BANK_HOLD_MARGIN=10 \
+  HOLD_MARGIN=20
 
 # 10 detailed route
 DRT_SETTINGS = $(BACKEND_SETTINGS)

@@ -226,3 +226,97 @@ proc design_figures { } {
   return [format "cells %d, cell area %.1f um2, banks %.1f um2, core %.1f um2, utilization %.1f%%" \
     $cells $area $macro_area $core_area [expr { 100.0 * ($area + $macro_area) / $core_area }]]
 }
+
+# The registers that launch into each bank's inputs, by their clock pins: {bank {clock pins}}
+proc bank_launchers { } {
+  set clock_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set launchers {}
+  foreach bank [bank_instances] {
+    set name [$bank getName]
+    set inputs {}
+    foreach pin [get_pins $name/*] {
+      if { [get_property $pin direction] == "input" && [get_property $pin lib_pin_name] != "clk" } {
+        lappend inputs $pin
+      }
+    }
+    set pins {}
+    foreach inst [get_fanin -to $inputs -startpoints_only -only_cells] {
+      set inst_name [get_full_name $inst]
+      if { [dict exists $clock_pins $inst_name] && $inst_name != $name } {
+        lappend pins [dict get $clock_pins $inst_name]
+      }
+    }
+    if { [llength $pins] == 0 } {
+      error "no register launches into $name"
+    }
+    dict set launchers $name $pins
+  }
+  return $launchers
+}
+
+# rising core_clk latency of a pin, {corner ps}
+proc pin_latency { pin } {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $arrivals core_clk] } {
+    error "[get_full_name $pin] has no core_clk arrival"
+  }
+  return [dict map { corner time } [dict get $arrivals core_clk] { expr { $time * 1e12 } }]
+}
+
+# Each bank's clock pin against the earliest register that launches into it: {bank {corner {bank earliest}}}.
+# The hold at the banks' inputs follows the lag of the bank behind that register, at the fast corner most.
+proc bank_clock_relation { launchers } {
+  sta::worst_slack_cmd max
+  set relation {}
+  dict for { bank pins } $launchers {
+    set earliest {}
+    foreach pin $pins {
+      dict for { corner time } [pin_latency $pin] {
+        if { ![dict exists $earliest $corner] || $time < [dict get $earliest $corner] } {
+          dict set earliest $corner $time
+        }
+      }
+    }
+    dict for { corner time } [pin_latency [get_pins $bank/clk]] {
+      dict set relation $bank $corner [list $time [dict get $earliest $corner]]
+    }
+  }
+  return $relation
+}
+
+proc bank_clock_table { relation } {
+  set lines [list [format "%-22s %-8s %10s %16s %8s" bank corner "clock pin" "earliest launch" lag]]
+  dict for { bank corners } $relation {
+    dict for { corner times } $corners {
+      lassign $times clock earliest
+      lappend lines [format "%-22s %-8s %10.1f %16.1f %8.1f" $bank $corner $clock $earliest [expr { $clock - $earliest }]]
+    }
+  }
+  return [join $lines "\n"]
+}
+
+# Repair-only margins on the banks' inputs. The banks have only a typical view, and in the first full pass
+# their write-data pins lost 34 ps of hold at FF from the routed estimate to the extraction. The margins are
+# set as pin uncertainty on the banks' clock pins, which replaces the clock's own (from the func SDC), and are
+# taken off again before any report.
+proc sdc_uncertainty { side } {
+  set channel [open $::env(SDC_FUNC)]
+  set text [read $channel]
+  close $channel
+  if { ![regexp "set_clock_uncertainty -$side (\[0-9.\]+) \\\[all_clocks\\\]" $text match value] } {
+    error "no $side uncertainty on all clocks in $::env(SDC_FUNC)"
+  }
+  return $value
+}
+proc set_bank_margins { } {
+  set pins [lmap bank [bank_instances] { get_pins [$bank getName]/clk }]
+  set_clock_uncertainty -setup [expr { [sdc_uncertainty setup] + $::env(BANK_SETUP_MARGIN) }] $pins
+  set_clock_uncertainty -hold [expr { [sdc_uncertainty hold] + $::env(BANK_HOLD_MARGIN) }] $pins
+}
+proc unset_bank_margins { } {
+  set pins [lmap bank [bank_instances] { get_pins [$bank getName]/clk }]
+  unset_clock_uncertainty -setup -hold $pins
+}

@@ -86,8 +86,11 @@ dict for { factor pins } $pairs {
   insert_buffer -buffer_cell $::env(BANK_PAIR_BUFFER) -load_pins [get_pins $names] \
     -location [list [microns $x] [microns $y]] -buffer_name bank_clock_$factor
 }
+# Repeaters on the long wires of the hand-drawn tree come before any latency is measured. In the first full
+# pass they were added after the bank delay had been set, and took the banks about 70 ps later at SS than the
+# delay had aimed for.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 detailed_placement
 
 # port budgets count from the mean arrival of the built tree
@@ -155,20 +158,30 @@ lassign [delay_net [get_nets cfg_clk] $core_latency { register_latency cfg_clk }
 note [format "cfg_clk registers at slow: %.1f -> %.1f ps against core_clk's %.1f ps, %d stages of %.1f ps" \
   $cfg_before [register_latency cfg_clk] $core_latency $cfg_stages $cfg_stage]
 
-# Banks ahead of the mean register latency by the lead: a delay shared at the bank gate's output, then a
-# trim at each bank.
+# Banks ahead of the mean register latency by the lead at the slow corner: a delay shared at the bank gate's
+# output, then a trim at each bank, each added while every bank it reaches has room.
 set target [expr { $core_latency - $::env(BANK_CLOCK_LEAD) }]
+set launchers [bank_launchers]
+proc bank_room { } {
+  set rooms {}
+  dict for { bank corners } [bank_clock_relation $::launchers] {
+    lassign [dict get $corners slow] slow_clock
+    dict set rooms $bank [expr { $::target - $slow_clock }]
+  }
+  return $rooms
+}
 set before [bank_latencies $banks]
-lassign [delay_net [get_nets [$bank_net getName]] $target { mean [dict values [bank_latencies $::banks]] } \
+note "bank clocks before the delay, against the registers that launch into them\n[bank_clock_table [bank_clock_relation $launchers]]"
+lassign [delay_net [get_nets [$bank_net getName]] 0 { expr { -[tcl::mathfunc::min {*}[dict values [bank_room]]] } } \
   $bank_gate_location] stages stage
 set stage [expr { $stage / 2 }]
 set trimmed {}
 for { set round 0 } { $round < 4 } { incr round } {
-  set latencies [bank_latencies $banks]
+  set rooms [bank_room]
   set changed 0
   foreach bank $banks {
     set name [$bank getName]
-    set short [expr { $target - [dict get $latencies $name] }]
+    set short [dict get $rooms $name]
     if { $short < $stage / 2 } {
       continue
     }
@@ -197,6 +210,63 @@ foreach bank $banks {
   lappend lines [format "%-22s %8.1f -> %8.1f ps" $name [dict get $before $name] [dict get $after $name]]
 }
 note [join $lines "\n"]
+
+# The fold registers that launch the write data sit on the early end of the gated tree: in the first full
+# pass they were clocked up to 35 ps ahead of their banks at FF, where the banks' write-data inputs then
+# missed hold by up to 26.4 ps. Their own paths in and out had over 300 ps of setup to spare at SS, so the
+# clock gate of each fold's result registers gets a delay until they are clocked FOLD_AFTER_BANK behind the
+# later of the fold's two banks at the fast corner.
+proc clock_gate_of { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 20 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock gate above [[$iterm getInst] getName]"
+}
+proc fold_lag { factor } {
+  sta::worst_slack_cmd max
+  set registers [lmap pin [dict get $::fold_registers $factor] { dict get [pin_latency $pin] fast }]
+  set banks [lmap kind { low high } { dict get [pin_latency [get_pins u_bank_${kind}_$factor/u_ram/clk]] fast }]
+  return [expr { [tcl::mathfunc::min {*}$registers] - [tcl::mathfunc::max {*}$banks] }]
+}
+set fold_registers {}
+set fold_gates {}
+foreach factor { 0 1 2 3 } {
+  set pins [get_pins -quiet u_fold_$factor/folded*/CLK]
+  if { [llength $pins] != 128 } {
+    error "fold $factor: [llength $pins] result registers found, not 128"
+  }
+  dict set fold_registers $factor $pins
+  foreach pin $pins {
+    dict set fold_gates $factor [[clock_gate_of [sta::sta_to_db_pin $pin]] getName] 1
+  }
+}
+set lines {}
+foreach factor { 0 1 2 3 } {
+  if { [dict size [dict get $fold_gates $factor]] != 1 } {
+    error "fold $factor: the result registers are not under one clock gate"
+  }
+  set gate [$block findInst [lindex [dict keys [dict get $fold_gates $factor]] 0]]
+  set gated [[$gate findITerm GCLK] getNet]
+  set lag_before [fold_lag $factor]
+  lassign [delay_net [get_nets [$gated getName]] $::env(FOLD_AFTER_BANK) [list fold_lag $factor] \
+    [near_pin [$gate findITerm GCLK]]] fold_stages fold_stage
+  lappend lines [format "fold %d (%s, %d registers): %.1f -> %.1f ps behind the later bank at fast, %d stages of %.1f ps" \
+    $factor [$gate getName] [llength [dict get $fold_registers $factor]] $lag_before [fold_lag $factor] $fold_stages $fold_stage]
+}
+note [join $lines "\n"] "bank clocks after the delays\n[bank_clock_table [bank_clock_relation $launchers]]"
 
 # Repeaters on the long clock wires of the hand-drawn and delayed nets, then larger drivers wherever a clock
 # pin is still over the limit at the slow corner
@@ -237,6 +307,7 @@ detailed_placement
 # Setup, then hold, at both corners, with scan_en free. Placement saw it as a constant and left its 6,600
 # loads on one unbuffered net, which repair_design now buffers.
 release_scan_enable
+set_bank_margins
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -248,12 +319,14 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+unset_bank_margins
 read_mode func
 estimate_parasitics -placement
 note "after repair\n[clock_latencies]" [captured {
   report_clock_skew -setup
   report_clock_skew -hold
-}] [clock_pin_slews slow] [slack_table $corners] [design_figures]
+}] [clock_pin_slews slow] [slack_table $corners] [design_figures] \
+  "bank clocks after repair\n[bank_clock_table [bank_clock_relation $launchers]]"
 foreach corner $corners {
   note [captured {
     report_checks -scenes $corner -path_delay max -group_path_count 10 -format end

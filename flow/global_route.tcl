@@ -41,10 +41,12 @@ set route [captured {
 note [lindex [regexp -inline {Final congestion report:.*?\nTotal[^\n]*} $route] 0]
 
 estimate_parasitics -global_routing
-note "before repair\n[slack_table $corners]"
+set launchers [bank_launchers]
+note "before repair\n[slack_table $corners]" "bank clocks\n[bank_clock_table [bank_clock_relation $launchers]]"
 
 # Repair on the routed estimate, as in the tree stage, with the changed nets routed again
 release_scan_enable
+set_bank_margins
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -62,9 +64,11 @@ note [lindex [regexp -inline {Final congestion report:.*?\nTotal[^\n]*} $route] 
 check_placement -verbose
 global_connect
 
+unset_bank_margins
 read_mode func
 estimate_parasitics -global_routing
-note "after repair\n[slack_table $corners]" [clock_latencies] [captured {
+note "after repair\n[slack_table $corners]" [clock_latencies] \
+  "bank clocks\n[bank_clock_table [bank_clock_relation $launchers]]" [captured {
   report_clock_skew -setup
 }] [clock_pin_slews slow] [design_figures]
 foreach corner $corners {
