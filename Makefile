@@ -163,14 +163,16 @@ ci:
 	python3 -m pytest -q model
 
 # every result from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# Each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 FINAL = $(RESULTS)/final.odb
 
 signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) --out build/signoff/sce || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/sce || status=1; \
 	checks/scan_shift/run.sh || status=1; \
 	checks/xprop/run.sh || status=1; \
 	checks/latency/run.sh || status=1; \
