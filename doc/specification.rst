@@ -605,6 +605,8 @@ The banks have only a typical timing view, so their arcs carry a 10% derate, and
 The banks are clocked slightly ahead of the registers that drive their inputs.
 That eases the hold and gives the read path to the read register more time.
 Otherwise about 1,100 bank inputs (8 x 138) would need hold buffers in the channels.
+The clock tree stage sets the bank clock 60 ps ahead of the mean register latency at SS, and then delays the clock gate of each fold's result registers, which launch the write data, until they trail the later of that fold's two banks by 45 ps at FF.
+Those registers have over 300 ps of setup to spare on their paths in and out, and without the delay they sat on the early end of the gated tree, where the first full pass missed hold at FF on the banks' write-data pins.
 Timing figures that rest on the typical-only bank view are estimates.
 
 The kit's simulation model of fakeram_256x128 ORs each write into the old word.

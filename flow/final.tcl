@@ -51,7 +51,11 @@ if { $step == "timing" } {
   set reports [list "$mode at $corner" [slack_table $corner] [clock_latencies] [captured {
     report_clock_skew -setup
     report_clock_skew -hold
-  }] [clock_pin_slews $corner] "bank clocks against the registers that launch into them\n[bank_clock_table [bank_clock_relation [bank_launchers]]]"]
+  }] [clock_pin_slews $corner]]
+  # the banks' clock against their launching registers, in the mode whose paths set the bank clock
+  if { $mode == "func" } {
+    lappend reports "bank clocks against the registers that launch into them\n[bank_clock_table [bank_clock_relation [bank_launchers]]]"
+  }
   lappend reports [captured {
     report_checks -path_delay max -group_path_count 10 -format end
     report_checks -path_delay min -group_path_count 10 -format end
