@@ -67,3 +67,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 340 markers when stopped
      - 88 delay cells added
      - eco_hold_first.rst
+   * - second full pass, make signoff from a clean checkout
+     - 65b69fc
+     - GDS, whole sign-off, own checks
+     - +38.6 (FF +202.1)
+     - 0
+     - +3.7 (TT +3.0, FF +3.0)
+     - 0
+     - 0 (three draws of 97 of 484 windows), router 0
+     - 10,280 cells, 11,236 banks
+     - full_second.rst
