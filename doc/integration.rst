@@ -21,6 +21,27 @@ No scan chain crosses between them, so their relative phase in shift does not ma
 Both clock pins are at the middle of the South edge.
 Inside the block, core_clk meets the two root clock gates right after its pin, and the rest of each tree is the block's own.
 
+The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check on the second full pass (runs/full_second.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 495.5 ps
+     - 364.3 ps
+     - 290.7 ps
+   * - cfg_clk
+     - 543.1 ps
+     - 400.1 ps
+     - 315.4 ps
+
+The top balances its own trees to these figures, or to those of the Liberty view that the same run wrote.
+Hold inside the block has only 3.0 ps to spare at TT and FF (runs/full_second.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
+
 
 Resets
 ------
