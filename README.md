@@ -50,6 +50,8 @@ timing and power at the banks rest on their typical-only view, which sign-off de
 The scripted hold ECO (flow/eco.tcl) is kept but not used: the first attempt stopped in detailed route (runs/eco_hold_first.rst), and the rebuilt tree left nothing for it to mend.
 The clock-path slew is not limited by the SDC, so no own clock-slew check applies; sign-off's clocks check holds the clock pins to 60 ps at TT.
 The bank assertion in sce_bank fires from a random or all-ones start before reset has acted, so sign-off's mutant check judges lost-reset mutants only from a zero start.
+The testbench, the smoke test and the own checks' benches each repeat the instance of sce and its port list: the duplicates tool lists 51 pairs of places that share six or more lines, most of them these.
+The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the older one in /usr/bin; they were run only with the Verilator 5.046 on PATH, not with the older one in /usr/bin.
 
 ## Use
 
