@@ -107,7 +107,9 @@ The tool's lines for slack, clocks, ir and drc:
    SIGNOFF PASS sce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 TNS is 0 in every mode at every corner.
-Two more draws of the DRC sample on the working tree's GDS of the same build, `signoff run signoff/sce.toml --only drc --seed 2` and `--seed 3`, also passed with no marker (53,485 and 55,741 stock-class markers not judged); the windows of the three draws may overlap, and the rest of the die was not run.
+Six more draws of the DRC sample, `signoff run signoff/sce.toml --only drc --seed N` for N = 2 to 7, ran on the working tree's GDS of the same build, and each passed with no marker (53,243 to 55,741 stock-class markers not judged).
+That GDS differs from the recorded run's only in the date stamps of its BGNLIB and BGNSTR records, and the two builds' DEF and netlist are byte-identical.
+The draws may overlap, and how much of the die they cover together was not counted; the windows that no draw picked were not run.
 The whole run on the working tree's build, before signoff/pending was removed, gave the same 103 figures as the recorded run, all but the RTL simulation time (1.73 against 1.95 s) equal to the last digit.
 
 Figures of the run: 59,895 synthesized cells, 73,950 placed, die 211.68 um square, utilization 50.4% with banks after routing, 647,454 um of signal wire with 716,825 vias, clock skew 109 ps, core_clk mean arrival 495.5 ps at SS and 290.7 ps at FF, power 75.3 mW at TT on the workload (banks 44.5 mW), compute cycles 3,179.
@@ -142,4 +144,4 @@ Weak points
 - HOLD_MARGIN of 20 ps doubled the hold buffers (about 9,800 instances named hold*, against about 4,200 in the first pass), which took the placed cells from 68,669 to 73,950 and the cell area from 9,895 to 10,280 um2.
   Most of them sit on scan inputs, whose setup slack is large; a margin held on the bank inputs alone would need fewer.
 - Delaying the fold result registers moved the port skew of core_clk at SS to 44.0 ps of the 47.05 ps allowed (u_fold_3/folded[0], whose folded values leave on the result port).
-- The DRC deck judges a sample of windows: 97 of the die's 484 in each run. Two further draws (--seed 2 and 3) were run on the same GDS; see above.
+- The DRC deck judges a sample of windows: 97 of the die's 484 in each run. Seven draws were run, which may overlap; see above.

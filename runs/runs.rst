@@ -74,6 +74,6 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0
      - +3.7 (TT +3.0, FF +3.0)
      - 0
-     - 0 (three draws of 97 of 484 windows), router 0
+     - 0 (seven draws of 97 of 484 windows), router 0
      - 10,280 cells, 11,236 banks
      - full_second.rst

@@ -27,7 +27,7 @@ This is a single flat level, so there is no flat timing across a hierarchy to ch
 | setup, routed, func | no violation at SS, TT, FF | +38.6, +156.4, +208.9 ps, TNS 0 | runs/full_second.rst |
 | setup, routed, shift | no violation | +891.4, +906.6, +914.3 ps | runs/full_second.rst |
 | hold, routed, func and shift | no violation at SS, TT, FF | +3.7, +3.0, +3.0 ps, TNS 0 | runs/full_second.rst |
-| router and DRC | none | 0 router, 0 DRC on 97 of 484 windows (two more draws of 97 also 0) | runs/full_second.rst |
+| router and DRC | none | 0 router, 0 DRC on 97 of 484 windows (six more draws also 0; the draws may overlap) | runs/full_second.rst |
 | LVS | clean | pass (metal traced to every pin, banks as black boxes) | runs/full_second.rst |
 | clock-pin slew at TT | at most 60 ps | 37.5 ps | runs/full_second.rst |
 | port skew of core_clk | at most 5% of the period (47.05 ps) | 44.0 ps at SS | runs/full_second.rst |
@@ -45,7 +45,7 @@ Open weak points, none of them a failing check:
 hold slack is thin (+3.0 ps at TT and FF, on u_seq/round_toggle to u_regs/round_seen);
 the hold margin of 20 ps in the flow put about 9,800 hold buffers in, more than twice the first pass's;
 the port skew of core_clk is 44.0 of 47.05 ps at SS;
-the DRC deck judges a sample of windows (97 of 484 in each draw, three draws run);
+the DRC deck judges a sample of windows (97 of 484 in each draw; seven draws were run, which may overlap);
 timing and power at the banks rest on their typical-only view, which sign-off derates and notes as an estimate.
 The scripted hold ECO (flow/eco.tcl) is kept but not used: the first attempt stopped in detailed route (runs/eco_hold_first.rst), and the rebuilt tree left nothing for it to mend.
 The clock-path slew is not limited by the SDC, so no own clock-slew check applies; sign-off's clocks check holds the clock pins to 60 ps at TT.
