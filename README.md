@@ -23,7 +23,7 @@ This is a single flat level, so there is no flat timing across a hierarchy to ch
 | compute cycles per shard | at most 3,220 | 3,179 | sign-off bench, `+test=workload` |
 | read-to-accumulate latency | at most 8 cycles | 7 on all 511 pairs | checks/latency |
 | cells | about 50,000 planned, 100,000 ceiling | 59,895 synthesized, 73,950 placed and routed | runs/full_second.rst |
-| outline | square at 46% starting utilization | 211.68 um die, 45.90% at floorplan, 50.0% routed | runs/full_second.rst |
+| outline | square at 46% starting utilization | 211.68 um die, 45.90% at floorplan, 50.4% routed (sign-off) | runs/full_second.rst |
 | setup, routed, func | no violation at SS, TT, FF | +38.6, +156.4, +208.9 ps, TNS 0 | runs/full_second.rst |
 | setup, routed, shift | no violation | +891.4, +906.6, +914.3 ps | runs/full_second.rst |
 | hold, routed, func and shift | no violation at SS, TT, FF | +3.7, +3.0, +3.0 ps, TNS 0 | runs/full_second.rst |
@@ -50,7 +50,7 @@ timing and power at the banks rest on their typical-only view, which sign-off de
 The scripted hold ECO (flow/eco.tcl) is kept but not used: the first attempt stopped in detailed route (runs/eco_hold_first.rst), and the rebuilt tree left nothing for it to mend.
 The clock-path slew is not limited by the SDC, so no own clock-slew check applies; sign-off's clocks check holds the clock pins to 60 ps at TT.
 The bank assertion in sce_bank fires from a random or all-ones start before reset has acted, so sign-off's mutant check judges lost-reset mutants only from a zero start.
-The testbench, the smoke test and the own checks' benches each repeat the instance of sce and its port list: the duplicates tool lists 51 pairs of places that share six or more lines, most of them these.
+The testbench, the smoke test and the own checks' benches each repeat the instance of sce and its port list: the duplicates tool lists 51 pairs of places that share six or more lines, many of them these.
 The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the older one in /usr/bin; they were run only with the Verilator 5.046 on PATH, not with the older one in /usr/bin.
 
 ## Use
