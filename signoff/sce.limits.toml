@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_compute_cycles"
 max = 3220
+
+# outline fixed at RTL freeze: 211.68 um square, 46% starting utilization of the frozen netlist and banks
+[[goal]]
+figure = "die_area_um2"
+min = 44808
+max = 44809
