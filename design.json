@@ -39,7 +39,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=reset_align"
+      "+test=reset_align",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

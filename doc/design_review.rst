@@ -19,7 +19,7 @@ A later change to the architecture gets the same review.
      - In round 1, f0's fold write of L[0] lands at edge 6, when bank f0-low also takes the read of pair 3.
      - serious
      - The products of f0 and f2 pass through one extra register, so all four factors write at read + 7 on odd edges, and every evaluation pass starts on an even edge of the fold's count.
-     - the read-and-write assertion in sce_bank, live in every run of tb/sce_tb.sv, the bank-port observation of checks/latency, and ``+test=workload``, which checks every round bit-exact
+     - the read-and-write assertion on every bank in sce, live in every run of tb/sce_tb.sv and seen to fail on a forced collision in tests/smoke, the bank-port observation of checks/latency, and ``+test=workload``, which checks every round bit-exact
    * - R2
      - The root gates' enables follow the sequencer's idle state and stay 0 through reset, so a fold write pending at reset lands on the first gated edge of round 1 and g(0) is wrong.
      - serious

@@ -723,7 +723,7 @@ Where requests meet
    * - START pending at a cfg reset
      - cancelled, unless the core has taken it by the cfg reset's first reset edge, and never taken twice
    * - a bank read and a bank write on one edge
-     - never happens by the schedule (surfbird-sce specification, section Bank port schedule), and the assertion in sce_bank fails the run if it does
+     - never happens by the schedule (surfbird-sce specification, section Bank port schedule), and the bank assertion in sce fails the run if it does once a core reset has acted
    * - challenge offered before chal_ready
      - not accepted until chal_ready is high, and the source holds it
    * - second challenge offered in the same round

@@ -263,7 +263,10 @@ Bank port schedule
 ------------------
 
 Each bank is single-ported, so it must never take a read and a write on the same edge.
-sce_bank takes separate read and write requests, and an immediate assertion in it fails on any edge at which both are high.
+sce_bank takes separate read and write requests.
+An immediate assertion in sce fails on any bank edge at which the shared read request and the write request of one bank are both high.
+The requests start at any value, so the assertion judges them from the edge after the first core reset edge, which clears them.
+Its qualifier is a register that only the assertion reads, so synthesis removes it with the assertion.
 
 A fold pass counts edges from its first read.
 Pair i is read at edge 2i, and its four writes land at edge 2i + 7.

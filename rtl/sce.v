@@ -504,4 +504,26 @@ module sce #(
     .folded(folded_3)
   );
 
+  // A single-port bank loses the read when it also takes a write. The requests start at any value and are
+  // judged from the edge after the first core reset edge, which clears them.
+  reg bank_requests_reset = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset)
+      bank_requests_reset <= 1'b1;
+  end
+
+  always @(posedge bank_clk) begin
+    if (bank_requests_reset && bank_read) begin
+      assert (!low_write_request_0);
+      assert (!high_write_request_0);
+      assert (!low_write_request_1);
+      assert (!high_write_request_1);
+      assert (!low_write_request_2);
+      assert (!high_write_request_2);
+      assert (!low_write_request_3);
+      assert (!high_write_request_3);
+    end
+  end
+
 endmodule

@@ -20,10 +20,4 @@ module sce_bank (
     .ce_in(access)
   );
 
-  // a single-port bank loses the read when it also takes a write
-  always @(posedge clk) begin
-    if (read_request)
-      assert (!write_request);
-  end
-
 endmodule

@@ -56,45 +56,7 @@ module sce_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  sce dut (
-    .core_clk(core_clk),
-    .cfg_clk(cfg_clk),
-    .core_rst_n(core_rst_n),
-    .cfg_rst_n(cfg_rst_n),
-    .ld_valid(ld_valid),
-    .ld_ready(ld_ready),
-    .ld_data(ld_data),
-    .chal_valid(chal_valid),
-    .chal_ready(chal_ready),
-    .chal_data(chal_data),
-    .res_valid(res_valid),
-    .res_ready(res_ready),
-    .res_data(res_data),
-    .res_round(res_round),
-    .res_beat(res_beat),
-    .res_final(res_final),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .irq(irq),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  sce dut (.*);
 
   // verdict
   string test_name = "workload";

@@ -38,47 +38,11 @@ module sce_smoke_tb;
   wire s_axi_rvalid;
   reg s_axi_rready = 1'b0;
   wire irq;
+  wire scan_en = 1'b0;
+  wire [7:0] scan_in = 8'd0;
   wire [7:0] scan_out;
 
-  sce dut (
-    .core_clk(core_clk),
-    .cfg_clk(cfg_clk),
-    .core_rst_n(core_rst_n),
-    .cfg_rst_n(cfg_rst_n),
-    .ld_valid(ld_valid),
-    .ld_ready(ld_ready),
-    .ld_data(ld_data),
-    .chal_valid(chal_valid),
-    .chal_ready(chal_ready),
-    .chal_data(chal_data),
-    .res_valid(res_valid),
-    .res_ready(res_ready),
-    .res_data(res_data),
-    .res_round(res_round),
-    .res_beat(res_beat),
-    .res_final(res_final),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .irq(irq),
-    .scan_en(1'b0),
-    .scan_in(8'd0),
-    .scan_out(scan_out)
-  );
+  sce dut (.*);
 
   // both clocks rise in one step, so cfg_clk is edge-aligned with every other core_clk edge
   integer edge_count = 0;
@@ -334,6 +298,24 @@ module sce_smoke_tb;
     end
   endtask
 
+  // The bank clock runs from the start of a load, so one read and one write of bank f0-low are forced onto one
+  // edge while the loader idles. The bank assertion must fail once, and this run never passes.
+  task automatic force_collision();
+    begin
+      axi_write(5'h04, 32'd1);
+      while (!ld_ready)
+        @(negedge core_clk);
+      repeat (4) @(negedge core_clk);
+      force dut.bank_read = 1'b1;
+      force dut.low_write_request_0 = 1'b1;
+      @(negedge core_clk);
+      release dut.bank_read;
+      release dut.low_write_request_0;
+      $display("SMOKE collision forced at edge %0d", edge_count);
+      repeat (20) @(negedge core_clk);
+    end
+  endtask
+
   initial begin
     repeat (10) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -341,6 +323,10 @@ module sce_smoke_tb;
     repeat (4) @(negedge core_clk);
     check_register(5'h00, 32'hffffffff, 32'h5ce00100, "ID");
     check_register(5'h08, 32'h7ff, 32'h0, "STATUS");
+    if ($test$plusargs("collision")) begin
+      force_collision();
+      $finish;
+    end
     axi_write(5'h10, 32'h3);
     check_register(5'h10, 32'h3, 32'h3, "IRQ_ENABLE");
     run_shard(1, 1);
