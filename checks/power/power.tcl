@@ -72,8 +72,49 @@ foreach flavour [lsort $flavours] {
 if {![file exists $views/fakeram_256x128.lib]} {
   fail "missing $views/fakeram_256x128.lib"
 }
-read_liberty $views/fakeram_256x128.lib
-puts "POWER views: typical corner of [join [lsort $flavours] {, }], and fakeram_256x128.lib"
+
+# The banks are read from a copy of their view with a second arc to rd_out, from ce_in and with the clock arc's tables,
+# because OpenSTA carries no activity over the clock-to-output arc of a cell without a sequential model, and the dump's
+# read data would otherwise stop at the bank outputs. The slews stay as they were.
+set file [open $views/fakeram_256x128.lib]
+set liberty [read $file]
+close $file
+set bus [string first "bus(rd_out)" $liberty]
+if {$bus < 0} {
+  fail "no rd_out bus in $views/fakeram_256x128.lib"
+}
+set arc_start [string first "timing()" $liberty $bus]
+if {$arc_start < 0} {
+  fail "no timing group on rd_out in $views/fakeram_256x128.lib"
+}
+set arc_end -1
+set depth 0
+for {set i [string first "\{" $liberty $arc_start]} {$i < [string length $liberty]} {incr i} {
+  set character [string index $liberty $i]
+  if {$character eq "\{"} {
+    incr depth
+  } elseif {$character eq "\}"} {
+    incr depth -1
+    if {$depth == 0} {
+      set arc_end $i
+      break
+    }
+  }
+}
+if {$arc_end < 0} {
+  fail "the timing group of rd_out in $views/fakeram_256x128.lib does not end"
+}
+set arc [string range $liberty $arc_start $arc_end]
+if {![regsub {related_pin\s*:\s*"clk"\s*;} $arc {related_pin : "ce_in" ;} arc]
+    || ![regsub {timing_type\s*:\s*rising_edge\s*;} $arc {timing_type : combinational ;} arc]} {
+  fail "the first arc of rd_out in $views/fakeram_256x128.lib is not a rising_edge arc from clk"
+}
+set bank_view $::env(REPORTS)/fakeram_256x128_power.lib
+set file [open $bank_view w]
+puts -nonewline $file [string replace $liberty $arc_end $arc_end "\}\n        $arc"]
+close $file
+read_liberty $bank_view
+puts "POWER views: typical corner of [join [lsort $flavours] {, }], and fakeram_256x128.lib with an arc from ce_in to rd_out"
 
 # every master with signal pins needs a Liberty cell, or its power would be left out unseen
 foreach master $masters {
@@ -135,14 +176,40 @@ if {[llength $banks] != 8} {
   fail "[llength $banks] banks found, 8 expected"
 }
 set pins [get_pins -hierarchical *]
+set drivers [get_pins -hierarchical * -filter "direction == output"]
+set ports {}
+foreach port [get_ports *] {
+  lappend ports [sta::get_port_pin $port]
+}
+set bank_outputs [get_pins -of_objects $banks -filter "direction == output"]
+if {[llength $bank_outputs] != 8 * 128} {
+  fail "[llength $bank_outputs] bank outputs found, [expr {8 * 128}] expected"
+}
+set bank_loads [get_pins -of_objects [get_nets -of_objects $bank_outputs] -filter "direction == input"]
 set scene [sta::cmd_scene]
+set hold_buffers [get_cells -quiet hold*]
 
 # one window: activity from its dump, then the power of all cells, the banks and the standard cells in mW
 proc window_power {name vcd} {
-  global banks pins scene
+  global banks pins drivers ports bank_outputs bank_loads scene hold_buffers
+
+  # Every annotation is cleared before a dump is read, since a pin that the dump leaves out would keep the activity of
+  # the window before.
+  foreach pin [concat $pins $ports] {
+    sta::unset_power_pin_activity $pin
+  }
   read_vcd -scope $::env(SCOPE) $vcd
   report_power > $::env(REPORTS)/power_$name.txt
   report_activity_annotation -report_unannotated > $::env(REPORTS)/unannotated_$name.txt
+
+  # pins that read_vcd annotated
+  set file [open $::env(REPORTS)/unannotated_$name.txt]
+  set annotation [read $file]
+  close $file
+  if {![regexp {vcd +([0-9]+)} $annotation -> dumped] || ![regexp {unannotated +([0-9]+)} $annotation -> left]} {
+    fail "no annotation counts from report_activity_annotation in the $name window"
+  }
+  puts "POWER $name annotation: $dumped of [expr {$dumped + $left}] pins and ports from the dump by report_activity_annotation"
 
   # origin of each pin's activity: the dump, the SDC's clock on the ideal or root clock nets, a constant
   set counts [dict create]
@@ -151,7 +218,7 @@ proc window_power {name vcd} {
     set origin [lindex [get_property $pin activity] 2]
     dict incr counts $origin
     if {$origin eq "unknown"} {
-      lappend unknown $pin
+      lappend unknown [get_full_name $pin]
     }
   }
   set total [llength $pins]
@@ -165,24 +232,37 @@ proc window_power {name vcd} {
   if {$share < 95.0} {
     puts [format "POWER warning: only %.2f%% of the pins in the %s window have activity from the dump" $share $name]
   }
+  set counts [dict create vcd 0]
+  foreach pin $drivers {
+    dict incr counts [lindex [get_property $pin activity] 2]
+  }
+  set origins {}
+  foreach origin [lsort [dict keys $counts]] {
+    lappend origins "$origin [dict get $counts $origin]"
+  }
+  puts "POWER $name nets: [dict get $counts vcd] of [llength $drivers] driving cell outputs from the dump ([join $origins {, }])"
 
-  # OpenSTA carries no activity from a macro's outputs, so the banks' read data and the inputs it reaches have none
-  set behind_banks 0
-  set others {}
-  foreach pin $unknown {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if {[lsearch -exact $banks [get_cells -of_objects $pin]] >= 0
-        || ([llength $drivers] == 1 && [lsearch -exact $banks [get_cells -of_objects $drivers]] >= 0)} {
-      incr behind_banks
-    } else {
-      lappend others [get_full_name $pin]
+  # read data of every bank from the dump, and at every input that it drives
+  set outputs_dumped 0
+  foreach pin $bank_outputs {
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+      incr outputs_dumped
     }
   }
-  if {$behind_banks > 0} {
-    puts "POWER $name: $behind_banks pins without activity are bank outputs or the inputs they drive"
+  set loads_known 0
+  foreach pin $bank_loads {
+    if {[lindex [get_property $pin activity] 2] ne "unknown"} {
+      incr loads_known
+    }
   }
-  if {[llength $others] > 0} {
-    puts "POWER warning: [llength $others] other pins without activity in the $name window, such as [lrange $others 0 4]"
+  puts "POWER $name banks: $outputs_dumped of [llength $bank_outputs] outputs with activity from the dump,\
+    $loads_known of [llength $bank_loads] inputs on their nets with activity"
+  if {$outputs_dumped < [llength $bank_outputs] || $loads_known < [llength $bank_loads]} {
+    fail "the $name window leaves [expr {[llength $bank_outputs] - $outputs_dumped}] bank outputs without activity from the dump\
+      and [expr {[llength $bank_loads] - $loads_known}] inputs on their nets without activity"
+  }
+  if {[llength $unknown] > 0} {
+    fail "the $name window leaves [llength $unknown] pins without activity, such as [lrange $unknown 0 4]"
   }
 
   lassign [sta::design_power $scene] internal switching leakage all
@@ -196,6 +276,11 @@ proc window_power {name vcd} {
     set bank_power [expr {$bank_power + [lindex [sta::instance_power $bank $scene] 3]}]
   }
   set cells [expr {$all - $bank_power}]
+  set hold_power 0.0
+  foreach cell $hold_buffers {
+    set hold_power [expr {$hold_power + [lindex [sta::instance_power $cell $scene] 3]}]
+  }
+  puts [format "POWER %s hold buffers: %d cells, %.3f mW" $name [llength $hold_buffers] [expr {$hold_power * 1e3}]]
   puts [format "POWER %s: %.3f mW in all, banks %.3f mW, standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f, leakage %.3f)" \
     $name [expr {$all * 1e3}] [expr {$bank_power * 1e3}] [expr {$cells * 1e3}] [expr {$sequential(total) * 1e3}] \
     [expr {$combinational(total) * 1e3}] [expr {$clock(total) * 1e3}] [expr {($leakage - $macro(leakage)) * 1e3}]]
