@@ -20,13 +20,17 @@ BACKEND_SETTINGS = \
   BACKEND_SETTINGS=$(BUILD)/backend_platform.tcl \
   SDC_SHIFT=$(SDC_SHIFT) \
   ROOT_GATES='u_gate_datapath u_gate_bank' \
-  CLOCK_RC_LAYER=M5 \
+  CLOCK_WIRE_RESISTANCE=0.018 \
+  CLOCK_WIRE_CAPACITANCE=0.113 \
+  MAX_WIRE_LENGTH=100 \
   $(PLACE_SETTINGS)
 
-# 8 clock trees, bank clock lead, and timing repair at the slow and fast corners. The fold result registers
-# trail their banks by 45 ps at FF in the placement estimate, which in the first full pass read the bank
-# clock 22 ps earlier against those registers than the extraction did.
-CTS_SETTINGS = $(BACKEND_SETTINGS) \
+# 8 clock trees, bank clock lead, scan chains by clock leaf, and timing repair at the slow and fast corners.
+# The clock wire model is fitted to the second full pass's extraction (flow/correlate.tcl). Hold margins:
+# 10 ps everywhere, the 99th percentile of the estimate's optimism on scan and data inputs near their limit
+# at FF; 15 ps more on the bank inputs and 10 ps more on the cfg_clk registers, whose estimate read 11 and
+# 12 ps optimistic on average.
+CTS_SETTINGS = $(BACKEND_SETTINGS) $(SCAN_SETTINGS) \
   ROOT_GATE_STEP=3 \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' \
   CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
@@ -35,18 +39,21 @@ CTS_SETTINGS = $(BACKEND_SETTINGS) \
   CLOCK_WIRE_LENGTH=60 \
   CLOCK_DRIVERS='BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
   BANK_CLOCK_LEAD=60 \
-  FOLD_AFTER_BANK=45 \
   BANK_SETUP_MARGIN=40 \
-  BANK_HOLD_MARGIN=10 \
+  BANK_HOLD_MARGIN=15 \
+  CROSSING_HOLD_MARGIN=10 \
   BANK_PAIR_BUFFER=BUFx12_ASAP7_75t_L \
   DELAY_BUFFER=BUFx4_ASAP7_75t_L \
-  HOLD_MARGIN=20
+  HOLD_MARGIN=10
 
-# 9 global route on M2 to M7, and repair on its parasitics
+# 9 global route on M2 to M7, and repair on the placement estimate with the margins of the tree stage. Setup
+# keeps 15 ps, the 90th percentile of the estimate's optimism on paths near their limit at SS.
 GRT_SETTINGS = $(BACKEND_SETTINGS) \
   BANK_SETUP_MARGIN=40 \
-  BANK_HOLD_MARGIN=10 \
-  HOLD_MARGIN=20
+  BANK_HOLD_MARGIN=15 \
+  CROSSING_HOLD_MARGIN=10 \
+  HOLD_MARGIN=10 \
+  SETUP_MARGIN=15
 
 # 10 detailed route
 DRT_SETTINGS = $(BACKEND_SETTINGS)
@@ -129,3 +136,28 @@ handoff: gds views
 	cp $(foreach corner,$(CORNERS),$(VIEWS)/sce_$(corner).lib) $(HANDOFF)/
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# the estimates that repair reads against the extraction, and the hold buffers by cause
+ESTIMATES = placement global_routing
+CORRELATION = $(foreach corner,slow fast typical,$(REPORTS)/correlate_extraction_$(corner).tsv \
+  $(foreach source,$(ESTIMATES),$(REPORTS)/correlate_$(source)_$(corner).tsv))
+
+.PHONY: correlation hold-buffers
+correlation: $(REPORTS)/correlation.txt
+hold-buffers: $(REPORTS)/hold_buffers.txt
+
+$(REPORTS)/correlate_extraction_%.tsv: $(RESULTS)/final.odb flow/correlate.tcl
+	$(call openroad,correlate_extraction_$*,$(BACKEND_SETTINGS) STAGE=final PARASITICS=extraction CORNER=$*,flow/correlate.tcl)
+
+$(REPORTS)/correlate_placement_%.tsv: $(RESULTS)/9_grt.odb flow/correlate.tcl
+	$(call openroad,correlate_placement_$*,$(BACKEND_SETTINGS) STAGE=9_grt PARASITICS=placement CORNER=$*,flow/correlate.tcl)
+
+$(REPORTS)/correlate_global_routing_%.tsv: $(RESULTS)/9_grt.odb flow/correlate.tcl
+	$(call openroad,correlate_global_routing_$*,$(BACKEND_SETTINGS) STAGE=9_grt PARASITICS=global_routing CORNER=$*,flow/correlate.tcl)
+
+$(REPORTS)/correlation.txt: $(CORRELATION) flow/correlate.py
+	python3 flow/correlate.py $(REPORTS) > $@.new
+	mv $@.new $@
+
+$(REPORTS)/hold_buffers.txt: $(RESULTS)/final.odb flow/hold_buffers.tcl
+	$(call openroad,hold_buffers,$(BACKEND_SETTINGS) $(SCAN_SETTINGS) STAGE=final,flow/hold_buffers.tcl)

@@ -18,11 +18,13 @@ proc load_corners { odb corners } {
   read_db $::env(RESULTS)/$odb
 }
 
-# The platform estimates clock wires at 51 ohm/um, a mix of the lower layers, while the tree runs on M5 and up
-# (19 ohm/um), so clock nets take M5's figures.
+# The clock nets' wire model is fitted to the second full pass's extraction (flow/correlate.tcl): with the
+# platform's figures for M5 the tree read 50 ps too slow at SS, since its nets run in sparse tracks and
+# under double spacing. The fitted figures put the register clocks of both trees within 3 ps of the
+# extraction at every corner.
 proc set_wire_models { } {
   source $::env(SET_RC_TCL)
-  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
@@ -298,10 +300,12 @@ proc bank_clock_table { relation } {
   return [join $lines "\n"]
 }
 
-# Repair-only margins on the banks' inputs. The banks have only a typical view, and in the first full pass
-# their write-data pins lost 34 ps of hold at FF from the routed estimate to the extraction. The margins are
-# set as pin uncertainty on the banks' clock pins, which replaces the clock's own (from the func SDC), and are
-# taken off again before any report.
+# Repair-only hold and setup margins beyond the flow's own, where the correlation of the estimate with the
+# extraction shows the estimate optimistic: the banks' inputs, whose hold read 11 ps better on average and up
+# to 39 ps better at FF than extracted, and the cfg_clk registers, whose crossings from core_clk read 12 ps
+# better at SS. The banks keep a setup margin as well, since they have only a typical view. The margins are
+# set as pin uncertainty on the capturing clock pins, which replaces the clock's own (from the func SDC), and
+# are taken off again before any report.
 proc sdc_uncertainty { side } {
   set channel [open $::env(SDC_FUNC)]
   set text [read $channel]
@@ -311,12 +315,20 @@ proc sdc_uncertainty { side } {
   }
   return $value
 }
-proc set_bank_margins { } {
-  set pins [lmap bank [bank_instances] { get_pins [$bank getName]/clk }]
-  set_clock_uncertainty -setup [expr { [sdc_uncertainty setup] + $::env(BANK_SETUP_MARGIN) }] $pins
-  set_clock_uncertainty -hold [expr { [sdc_uncertainty hold] + $::env(BANK_HOLD_MARGIN) }] $pins
+proc margin_pins { } {
+  set banks [lmap bank [bank_instances] { get_pins [$bank getName]/clk }]
+  set crossing [all_registers -clock cfg_clk -clock_pins]
+  if { [llength $crossing] == 0 } {
+    error "no cfg_clk register clock pins"
+  }
+  return [list $banks $crossing]
 }
-proc unset_bank_margins { } {
-  set pins [lmap bank [bank_instances] { get_pins [$bank getName]/clk }]
-  unset_clock_uncertainty -setup -hold $pins
+proc set_repair_margins { } {
+  lassign [margin_pins] banks crossing
+  set_clock_uncertainty -setup [expr { [sdc_uncertainty setup] + $::env(BANK_SETUP_MARGIN) }] $banks
+  set_clock_uncertainty -hold [expr { [sdc_uncertainty hold] + $::env(BANK_HOLD_MARGIN) }] $banks
+  set_clock_uncertainty -hold [expr { [sdc_uncertainty hold] + $::env(CROSSING_HOLD_MARGIN) }] $crossing
+}
+proc unset_repair_margins { } {
+  unset_clock_uncertainty -setup -hold [concat {*}[margin_pins]]
 }

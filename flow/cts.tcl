@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set corners { slow fast }
 load_corners 7_place.odb $corners
@@ -91,6 +92,33 @@ dict for { factor pins } $pairs {
 # delay had aimed for.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+
+# Every clock buffer in the first flavour, which the tree builder uses. The repeaters came in the super-low
+# threshold one, whose delay fell less from SS to FF than the trees' own buffers (1.5 against 1.72 times),
+# so two banks, clocked over their long wires through six of them, lost their lead at FF.
+proc clock_buffers_to_first_flavour { } {
+  set db [ord::get_db]
+  set swapped 0
+  foreach clock [all_clocks] {
+    foreach net [clock_nets $clock] {
+      set driver [[sta::sta_to_db_net $net] getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { ![regexp {^(BUF[A-Za-z0-9]*_ASAP7_75t)_(SL|R)$} [[$inst getMaster] getName] match base] } {
+        continue
+      }
+      set master [$db findMaster ${base}_L]
+      if { $master != "NULL" } {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+note "clock buffers swapped to the first flavour: [clock_buffers_to_first_flavour]"
 detailed_placement
 
 # port budgets count from the mean arrival of the built tree
@@ -109,9 +137,6 @@ proc bank_latencies { banks } {
     dict set times [$bank getName] [expr { [dict get $arrivals core_clk slow] * 1e12 }]
   }
   return $times
-}
-proc register_latency { clock } {
-  return [expr { [dict get [lindex [::clock_arrival::measure $clock] 2] slow] * 1e12 }]
 }
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
@@ -149,24 +174,44 @@ proc near_pin { iterm } {
 }
 
 # cfg_clk and core_clk are timed against each other, and the tree builder balances each clock alone, so
-# cfg_clk's tree gets a delay at its root up to core_clk's mean latency.
-set core_latency [register_latency core_clk]
-set cfg_before [register_latency cfg_clk]
+# cfg_clk's tree gets a delay at its root until its registers trail core_clk's by nothing on average over
+# the corners. Both trees are mostly buffers, so the balance holds from SS to FF.
+proc register_latencies { clock } {
+  return [dict map { corner time } [lindex [::clock_arrival::measure $clock] 2] { expr { $time * 1e12 } }]
+}
+proc cfg_lag { } {
+  set cfg [register_latencies cfg_clk]
+  return [mean [lmap corner $::corners { expr { [dict get $cfg $corner] - [dict get $::core_latencies $corner] } }]]
+}
+proc lag_table { } {
+  set cfg [register_latencies cfg_clk]
+  return [join [lmap corner $::corners {
+    format "%s %.1f against %.1f ps" $corner [dict get $cfg $corner] [dict get $::core_latencies $corner]
+  }] ", "]
+}
+set core_latencies [register_latencies core_clk]
+set core_latency [dict get $core_latencies slow]
+set cfg_before [lag_table]
 set cfg_pin [lindex [[$block findBTerm cfg_clk] getBPins] 0]
 set cfg_location [list [microns [expr { ([[$cfg_pin getBBox] xMin] + [[$cfg_pin getBBox] xMax]) / 2 }]] [microns $root_y]]
-lassign [delay_net [get_nets cfg_clk] $core_latency { register_latency cfg_clk } $cfg_location] cfg_stages cfg_stage
-note [format "cfg_clk registers at slow: %.1f -> %.1f ps against core_clk's %.1f ps, %d stages of %.1f ps" \
-  $cfg_before [register_latency cfg_clk] $core_latency $cfg_stages $cfg_stage]
+lassign [delay_net [get_nets cfg_clk] 0 cfg_lag $cfg_location] cfg_stages cfg_stage
+note [format "cfg_clk registers against core_clk's: %s -> %s, %d stages of %.1f ps" \
+  $cfg_before [lag_table] $cfg_stages $cfg_stage]
 
-# Banks ahead of the mean register latency by the lead at the slow corner: a delay shared at the bank gate's
-# output, then a trim at each bank, each added while every bank it reaches has room.
-set target [expr { $core_latency - $::env(BANK_CLOCK_LEAD) }]
+# Banks ahead of the mean register latency by the lead at the slow corner, and by the lead scaled with the
+# tree at the fast one: a delay shared at the bank gate's output, then a trim at each bank, each added while
+# every bank it reaches has room at both corners.
+set targets [dict map { corner latency } $core_latencies {
+  expr { $latency - $::env(BANK_CLOCK_LEAD) * $latency / $core_latency }
+}]
+set target [dict get $targets slow]
 set launchers [bank_launchers]
 proc bank_room { } {
   set rooms {}
   dict for { bank corners } [bank_clock_relation $::launchers] {
-    lassign [dict get $corners slow] slow_clock
-    dict set rooms $bank [expr { $::target - $slow_clock }]
+    dict set rooms $bank [tcl::mathfunc::min {*}[lmap corner $::corners {
+      expr { ([dict get $::targets $corner] - [lindex [dict get $corners $corner] 0]) * $::core_latency / [dict get $::core_latencies $corner] }
+    }]]
   }
   return $rooms
 }
@@ -211,66 +256,27 @@ foreach bank $banks {
 }
 note [join $lines "\n"]
 
-# The fold registers that launch the write data sit on the early end of the gated tree: in the first full
-# pass they were clocked up to 35 ps ahead of their banks at FF, where the banks' write-data inputs then
-# missed hold by up to 26.4 ps. Their own paths in and out had over 300 ps of setup to spare at SS, so the
-# clock gate of each fold's result registers gets a delay until they are clocked FOLD_AFTER_BANK behind the
-# later of the fold's two banks at the fast corner.
-proc clock_gate_of { iterm } {
-  set net [$iterm getNet]
-  for { set depth 0 } { $depth < 20 } { incr depth } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match ICG* $master] } {
-      return $inst
-    }
-    if { ![regexp {^(BUF|INV)} $master] } {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "no clock gate above [[$iterm getInst] getName]"
-}
+# The fold result registers launch the banks' write data. In the first full pass they were clocked up to
+# 35 ps ahead of their banks at FF, and the second delayed their clock gates. With the clock wires fitted
+# to the extraction the banks' lead holds at every corner and that delay is left out, so their lag behind
+# the later of their two banks is only reported.
 proc fold_lag { factor } {
   sta::worst_slack_cmd max
-  set registers [lmap pin [dict get $::fold_registers $factor] { dict get [pin_latency $pin] fast }]
-  set banks [lmap kind { low high } { dict get [pin_latency [get_pins u_bank_${kind}_$factor/u_ram/clk]] fast }]
-  return [expr { [tcl::mathfunc::min {*}$registers] - [tcl::mathfunc::max {*}$banks] }]
-}
-set fold_registers {}
-set fold_gates {}
-foreach factor { 0 1 2 3 } {
   set pins [get_pins -quiet u_fold_$factor/folded*/CLK]
   if { [llength $pins] != 128 } {
     error "fold $factor: [llength $pins] result registers found, not 128"
   }
-  dict set fold_registers $factor $pins
-  foreach pin $pins {
-    dict set fold_gates $factor [[clock_gate_of [sta::sta_to_db_pin $pin]] getName] 1
-  }
+  set registers [lmap pin $pins { dict get [pin_latency $pin] fast }]
+  set banks [lmap kind { low high } { dict get [pin_latency [get_pins u_bank_${kind}_$factor/u_ram/clk]] fast }]
+  return [expr { [tcl::mathfunc::min {*}$registers] - [tcl::mathfunc::max {*}$banks] }]
 }
-set lines {}
-foreach factor { 0 1 2 3 } {
-  if { [dict size [dict get $fold_gates $factor]] != 1 } {
-    error "fold $factor: the result registers are not under one clock gate"
-  }
-  set gate [$block findInst [lindex [dict keys [dict get $fold_gates $factor]] 0]]
-  set gated [[$gate findITerm GCLK] getNet]
-  set lag_before [fold_lag $factor]
-  lassign [delay_net [get_nets [$gated getName]] $::env(FOLD_AFTER_BANK) [list fold_lag $factor] \
-    [near_pin [$gate findITerm GCLK]]] fold_stages fold_stage
-  lappend lines [format "fold %d (%s, %d registers): %.1f -> %.1f ps behind the later bank at fast, %d stages of %.1f ps" \
-    $factor [$gate getName] [llength [dict get $fold_registers $factor]] $lag_before [fold_lag $factor] $fold_stages $fold_stage]
-}
+set lines [list "fold result registers behind the later bank at fast: [join [lmap factor { 0 1 2 3 } { format %.1f [fold_lag $factor] }] {, }] ps"]
 note [join $lines "\n"] "bank clocks after the delays\n[bank_clock_table [bank_clock_relation $launchers]]"
 
 # Repeaters on the long clock wires of the hand-drawn and delayed nets, then larger drivers wherever a clock
 # pin is still over the limit at the slow corner
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+note "clock buffers swapped to the first flavour: [clock_buffers_to_first_flavour]"
 estimate_parasitics -placement
 set sizes $::env(CLOCK_DRIVERS)
 for { set round 0 } { $round < 3 } { incr round } {
@@ -304,12 +310,19 @@ for { set round 0 } { $round < 3 } { incr round } {
 note [clock_pin_slews slow]
 detailed_placement
 
+# The chains are stitched again leaf by leaf, now that the leaves are known. Stitched by location alone in
+# the second full pass, neighbours on different leaves or gates took 4,800 of its 9,800 hold buffers.
+set restitch [scan_restitch]
+note $restitch
+
 # Setup, then hold, at both corners, with scan_en free. Placement saw it as a constant and left its 6,600
-# loads on one unbuffered net, which repair_design now buffers.
+# loads on one unbuffered net, which repair_design now buffers. Repeaters split the long signal wires as
+# well: on routed wires of 150 um and more the placement estimate read three times the extracted delay, and
+# so a hold margin that was not there, on scan inputs fed straight from their ports.
 release_scan_enable
-set_bank_margins
+set_repair_margins
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 estimate_parasitics -placement
 note "scan_en free, before repair\n[slack_table $corners]"
@@ -319,7 +332,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-unset_bank_margins
+unset_repair_margins
 read_mode func
 estimate_parasitics -placement
 note "after repair\n[clock_latencies]" [captured {

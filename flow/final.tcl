@@ -52,9 +52,25 @@ if { $step == "timing" } {
     report_clock_skew -setup
     report_clock_skew -hold
   }] [clock_pin_slews $corner]]
-  # the banks' clock against their launching registers, in the mode whose paths set the bank clock
+  # the banks' clock against their launching registers, and the skew between the two clock pins that the
+  # crossings tolerate, in the mode whose paths set them
   if { $mode == "func" } {
     lappend reports "bank clocks against the registers that launch into them\n[bank_clock_table [bank_clock_relation [bank_launchers]]]"
+    set slacks {}
+    foreach { from to } { core_clk cfg_clk cfg_clk core_clk } {
+      foreach side { max min } {
+        set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side] 0]
+        if { $path == "" } {
+          error "no $side path from $from to $to"
+        }
+        dict set slacks $from $side [get_property $path slack]
+      }
+    }
+    set later [expr { min([dict get $slacks core_clk min], [dict get $slacks cfg_clk max]) }]
+    set earlier [expr { min([dict get $slacks core_clk max], [dict get $slacks cfg_clk min]) }]
+    lappend reports [format "crossings at %s: core_clk to cfg_clk setup %.1f hold %.1f ps, cfg_clk to core_clk setup %.1f hold %.1f ps\ncfg_clk pin may arrive up to %.1f ps later or %.1f ps earlier than core_clk's" \
+      $corner [dict get $slacks core_clk max] [dict get $slacks core_clk min] [dict get $slacks cfg_clk max] \
+      [dict get $slacks cfg_clk min] $later $earlier]
   }
   lappend reports [captured {
     report_checks -path_delay max -group_path_count 10 -format end

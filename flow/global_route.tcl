@@ -41,21 +41,28 @@ set route [captured {
 note [lindex [regexp -inline {Final congestion report:.*?\nTotal[^\n]*} $route] 0]
 
 estimate_parasitics -global_routing
+note "before repair, global-route estimate\n[slack_table $corners]"
+estimate_parasitics -placement
 set launchers [bank_launchers]
-note "before repair\n[slack_table $corners]" "bank clocks\n[bank_clock_table [bank_clock_relation $launchers]]"
+note "before repair, placement estimate\n[slack_table $corners]" "bank clocks\n[bank_clock_table [bank_clock_relation $launchers]]"
 
-# Repair on the routed estimate, as in the tree stage, with the changed nets routed again
+# Repair reads the placement estimate, with the changed nets routed again. Against the second full pass's
+# extraction, the global-route estimate put clock nets' capacitance 27% high and core_clk's registers 68 ps
+# late at SS, while the placement estimate with the fitted clock wires came within 3 ps (flow/correlate.tcl).
+# The incremental session opens ahead of each repair, so that the router follows the nets that repair
+# creates and removes. Opened after a repair that had removed a buffer, it crashed in the detailed placement
+# that followed (signal 11 in GlobalRouter::addDirtyNet).
 release_scan_enable
-set_bank_margins
-repair_design
+set_repair_margins
 global_route -start_incremental
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/9_grt_repair_design.rpt
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-global_route -start_incremental
 detailed_placement
 set route [captured {
   global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS)/9_grt_repair_timing.rpt
@@ -64,10 +71,12 @@ note [lindex [regexp -inline {Final congestion report:.*?\nTotal[^\n]*} $route] 
 check_placement -verbose
 global_connect
 
-unset_bank_margins
+unset_repair_margins
 read_mode func
 estimate_parasitics -global_routing
-note "after repair\n[slack_table $corners]" [clock_latencies] \
+note "after repair, global-route estimate\n[slack_table $corners]"
+estimate_parasitics -placement
+note "after repair, placement estimate\n[slack_table $corners]" [clock_latencies] \
   "bank clocks\n[bank_clock_table [bank_clock_relation $launchers]]" [captured {
   report_clock_skew -setup
 }] [clock_pin_slews slow] [design_figures]

@@ -292,6 +292,172 @@ proc scan_stitch { } {
   puts [join $summary "\n"]
 }
 
+# The driver of a register's clock net: its leaf buffer or clock gate
+proc clock_source { inst } {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if { $driver == "NULL" } {
+    error "clock of [$inst getName] has no driver"
+  }
+  return [[$driver getInst] getName]
+}
+
+# The chains again once the clock tree is built. Registers are taken leaf by leaf, the leaves in a
+# boustrophedon of their centres, so that each register shifts into a neighbour on its own clock net and
+# only the steps between leaves see clock skew. Chain 7 keeps the cfg_clk registers, and the core chains
+# keep their lengths.
+proc scan_restitch { } {
+  set block [ord::get_db_block]
+  set leaves {}
+  set cfg {}
+  set first_stages {}
+  set async_ports [split $::env(SCAN_ASYNC_PORTS) ,]
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [clock_port [$inst findITerm CLK]] == "cfg_clk" } {
+      lappend cfg $inst
+    } else {
+      dict lappend leaves [clock_source $inst] $inst
+    }
+    if { [lsearch -exact $async_ports [data_port [$inst findITerm D]]] >= 0 } {
+      lappend first_stages $inst
+    }
+  }
+
+  # one stand-in per leaf at the centre of its registers orders the leaves
+  set centres {}
+  dict for { leaf members } $leaves {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [center $inst] inst_x inst_y
+      incr x [expr { $inst_x / [llength $members] }]
+      incr y [expr { $inst_y / [llength $members] }]
+    }
+    lappend centres [list $leaf $x $y]
+  }
+  set ordered {}
+  foreach entry [serpentine_points $centres] {
+    lappend ordered {*}[serpentine [dict get $leaves [lindex $entry 0]]]
+  }
+
+  set chains {}
+  set core_chains $::env(SCAN_CORE_CHAINS)
+  set count [llength $ordered]
+  for { set chain 0 } { $chain < $core_chains } { incr chain } {
+    lappend chains [lrange $ordered [expr { $chain * $count / $core_chains }] [expr { ($chain + 1) * $count / $core_chains - 1 }]]
+  }
+  lappend chains [serpentine $cfg]
+
+  set unloaded {}
+  foreach chain $chains {
+    foreach inst $chain {
+      set pin [$inst findITerm SI]
+      if { [$pin getNet] != "NULL" } {
+        lappend unloaded [$pin getNet]
+      }
+      $pin disconnect
+    }
+  }
+
+  set report {}
+  set summary {}
+  set steps 0
+  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+    set members [lindex $chains $chain]
+    if { [llength $members] > 1 && [lsearch -exact $first_stages [lindex $members end]] >= 0 } {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+    set previous [port_input_net "scan_in\[$chain\]"]
+    set previous_leaf ""
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if { [$output getNet] == "NULL" } {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+      }
+      set previous [$output getNet]
+      set leaf [clock_source $inst]
+      if { $previous_leaf != "" && $leaf != $previous_leaf } {
+        incr steps
+      }
+      set previous_leaf $leaf
+    }
+    lappend unloaded [restitch_port "scan_out\[$chain\]" $previous]
+
+    set domain [expr { $chain < $core_chains ? "core_clk" : "cfg_clk" }]
+    lappend report [format "chain %d %s %d registers" $chain $domain [llength $members]]
+    lappend summary [lindex $report end]
+    foreach inst $members {
+      lassign [center $inst] x y
+      lappend report [format "  %-60s %9.3f %9.3f" [$inst getName] [microns $x] [microns $y]]
+    }
+  }
+  set removed [remove_unloaded_buffers $unloaded]
+  global_connect
+  report_to scan_chains.txt [join $report "\n"] 0
+  return [format "chains stitched again by clock leaf: %d leaves, %d steps between leaves, %d scan buffers removed\n%s" \
+    [dict size $leaves] $steps $removed [join $summary "\n"]]
+}
+
+# the scan output's buffer takes the chain's new last register, and its old net is returned
+proc restitch_port { name net } {
+  set sink [[[ord::get_db_block] findBTerm $name] getNet]
+  set driver [driver_of $sink]
+  if { $driver == "NULL" || ![is_buffer [[$driver getInst] getMaster]] } {
+    error "port $name has no buffer"
+  }
+  set pin [[$driver getInst] findITerm A]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  return $old
+}
+
+# buffers whose nets lost every load go, back to the first net that still has one
+proc remove_unloaded_buffers { nets } {
+  set removed 0
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    set driver [driver_of $net]
+    if { $loads > 0 || $driver == "NULL" || ![is_buffer [[$driver getInst] getMaster]] } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    lappend nets $input
+  }
+  return $removed
+}
+
+# serpentine order of {name x y} points
+proc serpentine_points { points } {
+  set block [ord::get_db_block]
+  set bottom [[$block getCoreArea] yMin]
+  set band [expr { round($::env(SCAN_BAND) * [$block getDbUnitsPerMicron]) }]
+  set keyed {}
+  foreach point $points {
+    lassign $point name x y
+    set row [expr { ($y - $bottom) / $band }]
+    lappend keyed [list $row [expr { $row % 2 == 0 ? $x : -$x }] $point]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
 # the stage runs when make names its step, and check_placed sources the procedures alone
 if { ![info exists ::env(SCAN_STEP)] } {
   return
