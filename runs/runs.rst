@@ -77,3 +77,23 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (seven draws of 97 of 484 windows), router 0
      - 10,280 cells, 11,236 banks
      - full_second.rst
+   * - closure trial 1, from the second pass's placement
+     - 033c91c without its last changes
+     - final, extracted
+     - +17.8 (FF +182.4)
+     - 0
+     - -60.7 (TT -25.6, FF -14.2), three scan inputs
+     - 0
+     - router 0
+     - 9,717 cells, 11,236 banks
+     - closure_trials.rst
+   * - closure trial 4, from the second pass's placement
+     - 033c91c
+     - global route (placement estimate)
+     - +10.6 (FF +199.1)
+     - 0
+     - +14.6 (FF +10.0)
+     - 0
+     - -
+     - 9,837 cells, 11,236 banks
+     - closure_trials.rst
