@@ -92,7 +92,7 @@ FINAL_TIMING = func_slow func_fast shift_slow shift_fast func_typical
 
 final: $(RESULTS)/final.odb $(REPORTS)/final_timing.txt
 
-$(STAMPS)/final: $(RESULTS)/10_route.odb FORCE
+$(STAMPS)/final: $(RESULTS)/11_eco.odb FORCE
 	$(call stamp,$< $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_TCL) flow/final.tcl,$(BACKEND_SETTINGS) $(OPENROAD_VERSION))
 
 $(RESULTS)/final.odb: $(STAMPS)/final

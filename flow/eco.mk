@@ -1,57 +1,43 @@
-ECO_RESULTS = $(BUILD)/results/eco
-ECO_REPORTS = $(BUILD)/reports/eco
-
 .PHONY: eco
 
-# Hold at the fast corner, closed on the routed database: the bank clock is moved earlier by stages taken
-# out of its shared delay chain, and delay cells go on the pins still short.
-# BUFx2 in RVT is the slowest buffer that the flow allows, since the HB delay cells are all *xp* cells.
+# 11 ECO on the routed database, timed from its own extraction at the slow, fast and typical corners in both
+# modes. Either target may be set on make's command line for one run.
+# The hold target stands above zero by the few ps that a rerouted net can read differently at sign-off, where
+# the second pass's hold agreed with the final stage's within 0.1 ps. The top times the block flat, so no
+# margin for the top is held here.
+ECO_HOLD_TARGET = 2
+# Hold repair may spend setup down to this target and no further. Its new nets are timed from their global
+# routes until the stage extracts them again, and the target keeps room for that difference.
+ECO_SETUP_TARGET = 10
+# Tcl files of edits for a function or metal-only change, sourced before the repair. None in the frozen design.
+ECO_EDITS =
+# A hold swap to a slower flavour needs this much setup slack at the cell, about twice the delay that the
+# slowest swap of a small cell adds at SS.
+ECO_SWAP_SETUP_ROOM = 30
+# detailed routes that one run may start, each after a DRT-1231 stop, in a session of its own
+ECO_ROUTE_ATTEMPTS = 2
+
 ECO_SETTINGS = $(BACKEND_SETTINGS) \
-  ECO_RESULTS=$(ECO_RESULTS) \
-  BANK_CLOCK_TRIM=2 \
-  ECO_HOLD_TARGET=3 \
-  ECO_SETUP_MARGIN=10 \
-  ECO_SWAP_LOSS=6 \
-  DELAY_CELL=BUFx2_ASAP7_75t_R \
-  DELAY_CELL_FAST=14 \
-  DELAY_CELL_SLOW=45
+  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+  ECO_EDITS='$(ECO_EDITS)' \
+  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+  ECO_SWAP_SETUP_ROOM=$(ECO_SWAP_SETUP_ROOM) \
+  ECO_THREADS=$(NUM_CORES)
 
-eco: $(RESULTS)/eco.odb $(RESULTS)/eco.def $(RESULTS)/eco.v $(RESULTS)/eco.spef $(RESULTS)/eco.gds \
-  $(ECO_REPORTS)/final_timing.txt
+eco: $(RESULTS)/11_eco.odb
 
-$(STAMPS)/eco: $(RESULTS)/final.odb FORCE
-	$(call stamp,$< $(RESULTS)/final.spef $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(BACKEND_TCL) flow/eco.tcl,$(ECO_SETTINGS) $(NUM_CORES) $(OPENROAD_VERSION))
+$(STAMPS)/eco: $(RESULTS)/10_route.odb FORCE
+	$(call stamp,$< $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_TCL) flow/eco.tcl $(ECO_EDITS),$(ECO_SETTINGS) $(NUM_CORES) $(OPENROAD_VERSION))
 
-$(ECO_RESULTS)/10_route.odb: $(STAMPS)/eco
-	$(call openroad,eco,$(ECO_SETTINGS),flow/eco.tcl)
-
-# The final stage's own script fills, checks, writes and times the changed database. It reads and writes
-# the ECO's folders, so its results sit beside those of the main run.
-$(STAMPS)/eco_final: $(ECO_RESULTS)/10_route.odb FORCE
-	$(call stamp,$< $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_TCL) flow/final.tcl,$(BACKEND_SETTINGS) $(OPENROAD_VERSION))
-
-$(ECO_RESULTS)/final.odb: private RESULTS = $(ECO_RESULTS)
-$(ECO_RESULTS)/final.odb: private REPORTS = $(ECO_REPORTS)
-$(ECO_RESULTS)/final.odb: $(STAMPS)/eco_final
-	$(call openroad,eco_final,$(BACKEND_SETTINGS) FINAL_STEP=fill,flow/final.tcl)
-
-$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.spef: $(ECO_RESULTS)/final.odb ;
-
-$(ECO_REPORTS)/final_%.txt: private RESULTS = $(ECO_RESULTS)
-$(ECO_REPORTS)/final_%.txt: private REPORTS = $(ECO_REPORTS)
-$(ECO_REPORTS)/final_%.txt: $(ECO_RESULTS)/final.odb
-	$(call openroad,eco_final_$*,$(BACKEND_SETTINGS) FINAL_STEP=timing MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),flow/final.tcl)
-
-# the main run's timing, and shift at typical as well
-ECO_TIMING = $(FINAL_TIMING) shift_typical
-
-$(ECO_REPORTS)/final_timing.txt: $(foreach run,$(ECO_TIMING),$(ECO_REPORTS)/final_$(run).txt)
-	cat $^ > $@
-
-$(ECO_RESULTS)/final.gds: private RESULTS = $(ECO_RESULTS)
-$(ECO_RESULTS)/final.gds: private REPORTS = $(ECO_REPORTS)
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb
-	$(call openroad,eco_gds,$(BACKEND_SETTINGS) FINAL_STEP=gds,flow/final.tcl)
-
-$(RESULTS)/eco.%: $(ECO_RESULTS)/final.%
-	cp $< $@
+# Extraction, each mode's timing and the change run in sessions of their own. The sessions after the change
+# pass at once when the database went through unchanged, and the report fails the stage on a missed target.
+$(RESULTS)/11_eco.odb: $(STAMPS)/eco
+	$(call openroad,11_eco_extract,$(ECO_SETTINGS) ECO_STEP=extract ECO_DATABASE=10_route,flow/eco.tcl)
+	$(call openroad,11_eco_func,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=10_route MODE=func,flow/eco.tcl)
+	$(call openroad,11_eco_shift,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=10_route MODE=shift,flow/eco.tcl)
+	$(call openroad,11_eco,$(ECO_SETTINGS) ECO_STEP=repair,flow/eco.tcl)
+	$(call openroad,11_eco_extract_after,$(ECO_SETTINGS) ECO_STEP=extract ECO_DATABASE=11_eco,flow/eco.tcl)
+	$(call openroad,11_eco_func_after,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=11_eco MODE=func,flow/eco.tcl)
+	$(call openroad,11_eco_shift_after,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=11_eco MODE=shift,flow/eco.tcl)
+	$(call openroad,11_eco_report,$(ECO_SETTINGS) ECO_STEP=report,flow/eco.tcl)

@@ -1,299 +1,462 @@
 source [file join [file dirname [info script]] backend.tcl]
 
+set step $::env(ECO_STEP)
 set corners { slow fast typical }
-load_corners final.odb $corners
-set_wire_models
-set_supply_layers
-read_mode func
-foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/final.spef
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set global_routing_adjustment [list $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)]
-set_global_routing_layer_adjustment {*}$global_routing_adjustment
-note "before the change\n[slack_table $corners]"
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_target $::env(ECO_SETUP_TARGET)
 
-# slack of each endpoint of a report, in ps
-proc end_slacks { args } {
-  set text [captured {
-    report_checks {*}$args -group_path_count 100000 -endpoint_path_count 1 -format end
-  }]
-  set slacks {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line match pin slack] } {
-      dict set slacks $pin $slack
-    }
-  }
-  return $slacks
+proc status_file { } {
+  return $::env(REPORTS)/11_eco_status.txt
 }
 
-proc least { slacks } {
-  return [tcl::mathfunc::min {*}[dict values $slacks]]
+proc figures_file { database mode } {
+  return $::env(REPORTS)/11_eco_${database}_$mode.txt
 }
 
-set bank_inputs {}
-set bank_clocks {}
-set bank_names {}
-foreach bank [bank_instances] {
-  foreach pin [get_pins [$bank getName]/*] {
-    if { [get_property $pin direction] != "input" } {
-      continue
-    }
-    if { [get_property $pin lib_pin_name] == "clk" } {
-      lappend bank_clocks $pin
-    } else {
-      lappend bank_inputs $pin
-      dict set bank_names [get_full_name $pin] 1
-    }
-  }
+proc read_dict { file } {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
 }
 
-# The bank tree's shared delay chain after the bank gate, ahead of the split to the four pairs
-set chain {}
-set net [[[$block findInst u_gate_bank/u_cell] findITerm GCLK] getNet]
-while { 1 } {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-    }
-  }
-  if { [llength $sinks] != 1 } {
-    break
-  }
-  set inst [[lindex $sinks 0] getInst]
-  if { ![string match BUF* [[$inst getMaster] getName]] } {
-    break
-  }
-  if { [string match *clock_delay_* [$inst getName]] } {
-    lappend chain $inst
-  }
-  set net [[$inst findITerm Y] getNet]
-}
-set stages $::env(BANK_CLOCK_TRIM)
-if { [llength $chain] < $stages } {
-  error "bank clock chain has [llength $chain] delay stages, fewer than $stages"
-}
-set trimmed [lrange $chain 0 [expr { $stages - 1 }]]
-
-# Fast hold at the banks' write inputs fails because the bank tree is mostly wire while the fold's registers
-# are clocked through cells, so the lead set at the slow corner is gone at the fast one. Removing delay
-# stages from the shared chain moves every bank's clock earlier by about 15 ps a stage at fast for 23 at
-# slow, where a delay buffer on a data pin costs about three times its fast delay at slow.
-sta::worst_slack_cmd max
-set head [::clock_arrival::at_vertex [lindex [[get_pins [[lindex $trimmed 0] getName]/A] vertices] 0] rise 1]
-set tail [::clock_arrival::at_vertex [lindex [[get_pins [[lindex $trimmed end] getName]/Y] vertices] 0] rise 1]
-set shift {}
-foreach corner $corners {
-  dict set shift $corner [expr { ([dict get $tail core_clk $corner] - [dict get $head core_clk $corner]) * 1e12 }]
-}
-set bank_setup [least [end_slacks -to $bank_inputs -scenes slow -path_delay max]]
-set read_hold {}
-foreach corner $corners {
-  dict set read_hold $corner [least [end_slacks -from $bank_clocks -scenes $corner -path_delay min]]
-}
-note [format "bank clock earlier by %s ps (slow, fast, typical) for %d stages: bank input setup at slow %.1f ps, read hold %s ps" \
-  [lmap corner $corners { format %.1f [dict get $shift $corner] }] $stages $bank_setup \
-  [lmap corner $corners { format %.1f [dict get $read_hold $corner] }]]
-
-# Bank inputs that the trim would leave short of setup at slow get the hold buffers on their paths in LVT,
-# where their hold at fast and typical allows it. The footprint is the same, so the extracted parasitics
-# still hold and the gain is timed exactly.
-set swapped {}
-set short [end_slacks -to $bank_inputs -scenes slow -path_delay max \
-  -slack_max [expr { [dict get $shift slow] + $::env(ECO_SETUP_MARGIN) }]]
-dict for { pin slack } $short {
-  set path [captured { report_checks -to [get_pins $pin] -scenes slow -path_delay max }]
-  foreach { match name } [regexp -all -inline {(\S+)/Y \(BUFx2_ASAP7_75t_R\)} $path] {
-    if { ![string match hold* [file tail $name]] || [dict exists $swapped $name] } {
-      continue
-    }
-    set hold 1e9
-    foreach corner { fast typical } {
-      dict for { end slack } [end_slacks -through [get_pins $name/Y] -scenes $corner -path_delay min] {
-        if { [dict exists $bank_names $end] } {
-          set slack [expr { $slack + [dict get $shift $corner] }]
-        }
-        set hold [expr { min($hold, $slack) }]
-      }
-    }
-    if { $hold < $::env(ECO_HOLD_TARGET) + $::env(ECO_SWAP_LOSS) } {
-      continue
-    }
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    dict set swapped $name $hold
-  }
-}
-set bank_setup [least [end_slacks -to $bank_inputs -scenes slow -path_delay max]]
-note [format "hold buffers to LVT on short bank inputs: %s, bank input setup at slow now %.1f ps" \
-  [dict keys $swapped] $bank_setup]
-if { $bank_setup - [dict get $shift slow] < $::env(ECO_SETUP_MARGIN) } {
-  error "bank clock trim leaves the bank inputs short of setup at slow"
-}
-foreach corner $corners {
-  if { [dict get $read_hold $corner] - [dict get $shift $corner] < $::env(ECO_HOLD_TARGET) } {
-    error "bank clock trim leaves the bank reads short of hold at $corner"
-  }
-}
-
-# Hold at fast and typical after the trim, from the extracted parasitics, for the delay cells. The bank pins
-# gain the trim and the rest keep their slack.
-set predicted {}
-foreach corner { fast typical } {
-  dict for { pin slack } [end_slacks -path_delay min -scenes $corner -slack_max 30] {
-    if { [dict exists $bank_names $pin] } {
-      set slack [expr { $slack + [dict get $shift $corner] }]
-    }
-    if { ![dict exists $predicted $pin] || $slack < [dict get $predicted $pin] } {
-      dict set predicted $pin $slack
-    }
-  }
-}
-
-set setups {}
-dict for { pin slack } $predicted {
-  if { $slack < $::env(ECO_HOLD_TARGET) } {
-    set setup [least [end_slacks -to [get_pins $pin] -scenes slow -path_delay max]]
-    if { [dict exists $bank_names $pin] } {
-      set setup [expr { $setup - [dict get $shift slow] }]
-    }
-    dict set setups $pin $setup
-  }
-}
-
-remove_fillers
-global_route -start_incremental
-
-# clock trim
-set changed_nets {}
-foreach inst $trimmed {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend changed_nets $input
-}
-
-# delay cells on the pins still short after the trim, as far as their setup at slow allows
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getPlacementStatus]
-}
-set serial 0
-set cells 0
-set lines [list [format "%-44s %8s %8s %6s" endpoint hold setup cells]]
-dict for { pin setup } $setups {
-  set slack [dict get $predicted $pin]
-  set count [expr { int(ceil(($::env(ECO_HOLD_TARGET) - $slack) / $::env(DELAY_CELL_FAST))) }]
-  set room [expr { int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $::env(DELAY_CELL_SLOW))) }]
-  set count [expr { max(0, min($count, $room)) }]
-  lappend lines [format "%-44s %8.1f %8.1f %6d" $pin $slack $setup $count]
-  set db_pin [sta::sta_to_db_pin [get_pins $pin]]
-  set original [$db_pin getNet]
-  set box [$db_pin getBBox]
-  set location [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
-  for { set i 0 } { $i < $count } { incr i } {
-    incr serial
-    insert_buffer -buffer_cell $::env(DELAY_CELL) -load_pins [get_pins $pin] -location $location \
-      -buffer_name eco_delay_$serial -net_name eco_delay_net_$serial
-    incr cells
-  }
-  if { $count > 0 } {
-    lappend changed_nets $original
-  }
-}
-note [join $lines "\n"] "delay cells $cells of $::env(DELAY_CELL)"
-
-# Only the new cells move: every other cell is locked while they are legalized.
-foreach inst [$block getInsts] {
-  if { [dict exists $placed [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] == "PLACED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Every net whose pins changed or moved is routed again: the trimmed clock nets, the nets that lost a pin
-# to a delay cell, and every net on a delay cell.
-foreach inst [$block getInsts] {
-  if { [string match eco_delay_* [$inst getName]] } {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
-        lappend changed_nets [$iterm getNet]
-      }
-    }
-  }
-}
-set changed_nets [lsort -unique $changed_nets]
-foreach net $changed_nets {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-note "nets routed again: [llength $changed_nets]"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_grt_congestion.rpt
-
-# An ECO's detailed route can stop on a pin without an access point (DRT-1231), on a net it did not touch.
-# That net's wires are removed and the route is run again.
-proc route { } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if { $failed } {
-    return "$log\n$message"
-  }
-  return ""
-}
-for { set attempt 0 } { 1 } { incr attempt } {
-  set log [route]
-  if { $log == "" } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if { $attempt == 3 || [llength $pins] == 0 } {
-    error "detailed route failed: [string range $log end-2000 end]"
-  }
-  set nets {}
-  foreach { match name } $pins {
-    set name [string map { \\ {} } $name]
-    set iterm [$block findITerm $name]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      error "DRT-1231 on $name, which is not a connected pin"
-    }
-    set net [$iterm getNet]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend nets [$net getName]
-  }
-  note "DRT-1231 at [lmap { match name } $pins { set name }], wires removed from $nets and routed again"
-}
-
-set markers 0
-if { [file exists $::env(REPORTS)/eco_route_drc.rpt] } {
-  set channel [open $::env(REPORTS)/eco_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+proc write_dict { file values } {
+  set channel [open $file w]
+  puts $channel $values
   close $channel
 }
-note "router violations $markers" [design_figures]
-report_to eco.txt [join $reports "\n\n"] 0
-if { ![design_is_routed] } {
-  error "unrouted nets remain"
+
+proc changed { } {
+  return [dict get [read_dict [status_file]] changed]
 }
 
-file mkdir $::env(ECO_RESULTS)
-write_db $::env(ECO_RESULTS)/10_route.odb
+# worst and total slack of each corner, and the endpoints short of the hold target
+proc corner_figures { corners } {
+  set figures {}
+  foreach corner $corners {
+    set short [captured {
+      report_checks -path_delay min -scenes $corner -slack_max $::hold_target \
+        -group_path_count 100000 -endpoint_path_count 1 -format end
+    }]
+    dict set figures $corner [dict create \
+      setup [worst_slack_at $corner max] setup_tns [total_slack_at $corner max] \
+      hold [worst_slack_at $corner min] hold_tns [total_slack_at $corner min] \
+      short [regexp -all -line {\((MET|VIOLATED)\)$} $short]]
+  }
+  return $figures
+}
+
+proc figure_lines { figures } {
+  set lines [list [format "%-8s %10s %10s %10s %10s %8s" corner setup_wns setup_tns hold_wns hold_tns short]]
+  dict for { corner values } $figures {
+    dict with values {
+      lappend lines [format "%-8s %10.1f %10.1f %10.1f %10.1f %8d" $corner $setup $setup_tns $hold $hold_tns $short]
+    }
+  }
+  return [join $lines "\n"]
+}
+
+proc least { figures key } {
+  return [tcl::mathfunc::min {*}[lmap values [dict values $figures] { dict get $values $key }]]
+}
+
+# the next slower flavour of a cell, SLVT to LVT to RVT
+proc slower_flavour { master } {
+  if { ![regexp {^(.*_ASAP7_75t)_(SL|L)$} $master match base flavour] } {
+    return ""
+  }
+  set found [[ord::get_db] findMaster ${base}_[dict get { SL L L R } $flavour]]
+  return [expr { $found == "NULL" ? "" : $found }]
+}
+
+# one cell a short path in each round, the one nearest its endpoint with setup to spare, until no path is
+# short or none has a cell left to slow; returns {cell {old new}}
+proc swap_for_hold { corners hold_target setup_room } {
+  set swapped {}
+  for { set round 0 } { $round < 8 } { incr round } {
+    set chosen {}
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_target \
+        -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [lreverse [lrange [get_property $path points] 1 end-1]] {
+          set pin [get_property $point pin]
+          if { [get_property $pin direction] != "output" } {
+            continue
+          }
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if { [[$inst getMaster] isSequential] || [dict exists $swapped [$inst getName]] } {
+            continue
+          }
+          if { [slower_flavour [[$inst getMaster] getName]] == "" || [get_property $pin slack_max] < $setup_room } {
+            continue
+          }
+          dict set chosen [$inst getName] $inst
+          break
+        }
+      }
+    }
+    if { [dict size $chosen] == 0 } {
+      break
+    }
+    dict for { name inst } $chosen {
+      set master [slower_flavour [[$inst getMaster] getName]]
+      dict set swapped $name [list [[$inst getMaster] getName] [$master getName]]
+      $inst swapMaster $master
+    }
+  }
+  return $swapped
+}
+
+# corners of one mode that miss a target
+proc misses { figures } {
+  set missed {}
+  dict for { corner values } $figures {
+    if { [dict get $values setup] < $::setup_target || [dict get $values hold] < $::hold_target } {
+      lappend missed $corner
+    }
+  }
+  return $missed
+}
+
+proc load_timed { database mode } {
+  load_corners $database.odb $::corners
+  set_wire_models
+  set_supply_layers
+  read_mode $mode
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(RESULTS)/$database.spef
+  }
+}
+
+proc record_timing { database mode } {
+  set figures [corner_figures $::corners]
+  write_dict [figures_file $database $mode] $figures
+  set paths {}
+  foreach corner $::corners {
+    lappend paths [captured {
+      report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+      report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+    }]
+  }
+  report_to 11_eco_${database}_${mode}_paths.txt [join [concat [list "$mode on $database" [figure_lines $figures]] $paths] "\n\n"] 0
+  puts "$mode on $database\n[figure_lines $figures]"
+  return $figures
+}
+
+# Parasitics as the final stage extracts them. The extraction is a session of its own because it drops the
+# router's patches from the database in memory, which must not be written after a change.
+if { $step == "extract" } {
+  set database $::env(ECO_DATABASE)
+  if { $database == "11_eco" && ![changed] } {
+    puts "11_eco.odb is the routed database unchanged, so its parasitics are those of 10_route.odb"
+    exit
+  }
+  load_corners $database.odb slow
+  set_wire_models
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS)/$database.spef
+  exit
+}
+
+# one mode at every corner, from the extraction
+if { $step == "timing" } {
+  set database $::env(ECO_DATABASE)
+  if { $database == "11_eco" && ![changed] } {
+    puts "11_eco.odb is the routed database unchanged, so its timing is that of 10_route.odb"
+    exit
+  }
+  # Each corner is timed in a session of its own, as sign-off times it. With three corners loaded, the
+  # reference register that the constraints take for the port budgets differs, and in a trial the slow
+  # corner's setup read 1.0 ps there against 17.8 ps alone.
+  set mode $::env(MODE)
+  if { ![info exists ::env(CORNER)] } {
+    set figures {}
+    foreach corner $corners {
+      set ::env(CORNER) $corner
+      exec openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit [info script] \
+        > $::env(REPORTS)/11_eco_${database}_${mode}_$corner.log 2>@1
+      dict set figures $corner [dict get [read_dict [figures_file $database ${mode}_$corner]] $corner]
+    }
+    write_dict [figures_file $database $mode] $figures
+    puts "$mode on $database\n[figure_lines $figures]"
+    exit
+  }
+  set corner $::env(CORNER)
+  load_corners $database.odb $corner
+  set_wire_models
+  set_supply_layers
+  read_mode $mode
+  read_spef $::env(RESULTS)/$database.spef
+  set figures [corner_figures $corner]
+  write_dict [figures_file $database ${mode}_$corner] $figures
+  report_to 11_eco_${database}_${mode}_${corner}_paths.txt [join [list "$mode on $database at $corner" [figure_lines $figures] [captured {
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+  }]] "\n\n"] 0
+  exit
+}
+
+# the change itself, on the routed database
+if { $step == "repair" } {
+  file delete -force [status_file] $::env(RESULTS)/11_eco.odb $::env(RESULTS)/11_eco.spef
+  load_timed 10_route func
+  set func [read_dict [figures_file 10_route func]]
+  set shift [read_dict [figures_file 10_route shift]]
+
+  # The repair times func with scan_en free, as the earlier stages do, so that the shift paths into the scan
+  # inputs are held to the same hold target.
+  release_scan_enable
+  set repair_view [corner_figures $corners]
+  note "targets: hold $hold_target ps and setup $setup_target ps at every corner, in func and shift" \
+    "func with scan_en free, as repaired\n[figure_lines $repair_view]"
+  set missed [concat [lmap corner [misses $func] { list func $corner }] [lmap corner [misses $shift] { list shift $corner }]]
+  set edits [expr { [info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : {} }]
+
+  if { [llength $missed] == 0 && [llength $edits] == 0 } {
+    file copy -force $::env(RESULTS)/10_route.odb $::env(RESULTS)/11_eco.odb
+    file mtime $::env(RESULTS)/11_eco.odb [clock seconds]
+    note "nothing misses its target and no edit is listed, so the routed database passes through unchanged"
+    write_dict [status_file] [dict create changed 0 missed {} edits {} report [join $::reports "\n\n"]]
+    exit
+  }
+  note "missing a target before the change: [join $missed {, }]"
+
+  set block [ord::get_db_block]
+  set_dont_use $::env(DONT_USE)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  global_route -start_incremental
+
+  # each cell's master and place, and each net's pins, before the change
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+
+  # An edit file changes the netlist or the cells with the database and timing loaded, before the repair, so
+  # that a function or metal-only change goes through the same placement, routing and checks.
+  foreach file $edits {
+    note "edits from $file"
+    source $file
+  }
+
+  # Hold misses of a few ps are mended first by a slower flavour of a cell on the short path. The flavours
+  # of a cell share its footprint and pins, so the routed wires stay as they are.
+  set swapped {}
+  if { [least [corner_figures $corners] hold] < $hold_target } {
+    set swapped [swap_for_hold $corners $hold_target $::env(ECO_SWAP_SETUP_ROOM)]
+    note "cells swapped to a slower flavour for hold: [dict size $swapped]" \
+      {*}[lmap { name masters } $swapped { list "swapped $name [join $masters { -> }]" }]
+  }
+  set figures [corner_figures $corners]
+  if { [least $figures setup] < $setup_target } {
+    repair_timing -setup -setup_margin $setup_target
+  }
+  if { [least $figures hold] < $hold_target } {
+    repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target
+  }
+  note "func with scan_en free after the repair, new nets estimated from their global routes\n[figure_lines [corner_figures $corners]]"
+
+  # Only the new and resized cells are legalized: every other placed cell is locked around the placer. The
+  # cells that move keep a site free on each side, so that they leave the pins of the routed cells beside
+  # them as the router reached them. The padding is set on the database instances, because the timer's
+  # names of flattened cells do not match their bracketed database names.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      dpl::set_padding_inst $inst $::env(PLACE_PADDING) $::env(PLACE_PADDING)
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set added {}
+  set resized {}
+  set moved {}
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $cells_before $name] } {
+      dict incr added $master
+      lappend changed_cells $inst
+      continue
+    }
+    lassign [dict get $cells_before $name] old_master location orient
+    if { $old_master != $master && [dict exists $swapped $name] && $location == [$inst getLocation] } {
+      continue
+    } elseif { $old_master != $master } {
+      lappend resized "$name $old_master $master"
+      lappend changed_cells $inst
+    } elseif { $location != [$inst getLocation] || $orient != [$inst getOrient] } {
+      lappend moved $name
+      lappend changed_cells $inst
+    }
+  }
+  set removed [llength [lmap name [dict keys $cells_before] { if { [$block findInst $name] == "NULL" } { set name } else { continue } }]]
+
+  # Every signal net on a changed cell, and every net whose pins changed, is routed again from scratch.
+  set reroute {}
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] in { SIGNAL CLOCK } } {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net getSigType] ni { SIGNAL CLOCK } || [dict exists $reroute $name] } {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+      dict set reroute $name $net
+    }
+  }
+  note [format "cells added: %s\ncells resized: %d\ncells moved: %d\ncells removed: %d\nnets with changed cells or pins: %d" \
+    [expr { [dict size $added] ? $added : "none" }] [llength $resized] [llength $moved] $removed [dict size $reroute]] \
+    {*}[lmap line $resized { list "resized $line" }]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/11_eco_congestion.rpt
+
+  # flavour swaps alone leave every wire as it was
+  if { [dict size $reroute] == 0 } {
+    write_db $::env(RESULTS)/11_eco.odb
+    note "no net changed, so no route runs"
+    write_dict [status_file] [dict create changed 1 missed $missed edits $edits added $added resized $resized \
+      moved $moved removed $removed swapped $swapped rerouted 0 access_nets {} attempts 0 markers 0 \
+      report [join $::reports "\n\n"]]
+    exit
+  }
+
+  # Every signal wire goes, and the router starts from the guides. Routes that kept the untouched wires
+  # stopped on DRT-1231 at pins that those wires reach away from their access points (SE and SI of SDFHx1,
+  # on its M2 strap), one or two new pins in each 25-minute attempt, and 377 spacing markers never cleared.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { SIGNAL CLOCK } && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  note "wires removed from $destroyed nets, routed again from their guides"
+
+  # In the search and repair passes a worker takes a pin from the end of an existing wire inside its box, and
+  # stops with DRT-1231 when none of the pin's access points lies inside the box. This hits nets that the
+  # change did not touch. Their wires are removed, so that they are routed from their guides like the changed
+  # nets, and the route runs again. Each attempt is a session of its own, since the router keeps its own copy
+  # of the design between calls in one session and would not see the removed wires.
+  set attempts $::env(ECO_ROUTE_ATTEMPTS)
+  set access_nets {}
+  for { set attempt 1 } { 1 } { incr attempt } {
+    write_db $::env(RESULTS)/11_eco_placed.odb
+    set log $::env(REPORTS)/11_eco_route_$attempt.log
+    set ::env(ECO_STEP) route
+    set failed [catch {
+      exec /usr/bin/time -f "11_eco_route_$attempt: %e s, %M kB" -o $::env(REPORTS)/11_eco_route_$attempt.time \
+        openroad -no_init -no_splash -threads $::env(ECO_THREADS) -exit [info script] > $log 2>@1
+    }]
+    note [read_dict $::env(REPORTS)/11_eco_route_$attempt.time]
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_dict $log]]
+    if { [llength $pins] == 0 || $attempt >= $attempts } {
+      error "detailed route failed on attempt $attempt, see $log"
+    }
+    foreach { match name } $pins {
+      set iterm [$block findITerm $name]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        error "DRT-1231 names $name, which is no connected pin"
+      }
+      set net [$iterm getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend access_nets [$net getName]
+      note "attempt $attempt: DRT-1231 at $name, so the wires of [$net getName] are removed and the route runs again"
+    }
+  }
+  file delete $::env(RESULTS)/11_eco_placed.odb
+
+  set markers [read_dict $::env(REPORTS)/11_eco_route.txt]
+  note "detailed route attempts: $attempt\nrouter violations: $markers"
+  write_dict [status_file] [dict create changed 1 missed $missed edits $edits added $added resized $resized \
+    moved $moved removed $removed swapped $swapped rerouted $destroyed access_nets $access_nets attempts $attempt \
+    markers $markers report [join $::reports "\n\n"]]
+  exit
+}
+
+# One attempt of the detailed route on the changed database. The router's own checks decide, and the stage
+# fails on any marker left or any net left open.
+if { $step == "route" } {
+  load_corners 11_eco_placed.odb slow
+  set_wire_models
+  file delete $::env(REPORTS)/11_eco_drc.rpt
+  detailed_route -output_drc $::env(REPORTS)/11_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers 0
+  if { [file exists $::env(REPORTS)/11_eco_drc.rpt] } {
+    set channel [open $::env(REPORTS)/11_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  write_dict $::env(REPORTS)/11_eco_route.txt $markers
+  puts "router violations $markers\n[design_figures]"
+  if { $markers > 0 } {
+    error "$markers router violations remain"
+  }
+  if { ![design_is_routed] } {
+    error "unrouted nets remain"
+  }
+  write_db $::env(RESULTS)/11_eco.odb
+  exit
+}
+
+# What the stage changed, and each mode at each corner before and after. The stage fails on a missed target.
+if { $step == "report" } {
+  set status [read_dict [status_file]]
+  set after_database [expr { [dict get $status changed] ? "11_eco" : "10_route" }]
+  set lines [list [format "%-6s %-8s %13s %13s %12s %12s %7s %7s" mode corner setup_before setup_after \
+    hold_before hold_after short_b short_a]]
+  set failed {}
+  foreach mode { func shift } {
+    set before [read_dict [figures_file 10_route $mode]]
+    set after [read_dict [figures_file $after_database $mode]]
+    foreach corner $corners {
+      set b [dict get $before $corner]
+      set a [dict get $after $corner]
+      lappend lines [format "%-6s %-8s %13.1f %13.1f %12.1f %12.1f %7d %7d" $mode $corner \
+        [dict get $b setup] [dict get $a setup] [dict get $b hold] [dict get $a hold] [dict get $b short] [dict get $a short]]
+      if { [dict get $a setup] < $setup_target || [dict get $a hold] < $hold_target } {
+        lappend failed "$mode $corner"
+      }
+    }
+  }
+  set text [list [dict get $status report] "slack in ps of each mode and corner before and after, and endpoints short of the hold target\n[join $lines "\n"]"]
+  if { [llength $failed] > 0 } {
+    lappend text "target missed after the stage: [join $failed {, }]"
+  } else {
+    lappend text "every mode and corner meets the targets"
+  }
+  report_to 11_eco.txt [join $text "\n\n"]
+  if { [llength $failed] > 0 } {
+    error "target missed after the stage: [join $failed {, }]"
+  }
+  exit
+}
+
+error "unknown ECO_STEP $step"

@@ -4,7 +4,7 @@ set step $::env(FINAL_STEP)
 
 # fill, checks, database, netlists and parasitics
 if { $step == "fill" } {
-  load_corners 10_route.odb slow
+  load_corners 11_eco.odb slow
   set_wire_models
 
   # The decap cells of the platform's list are left out: placed after routing, they can break spacing to

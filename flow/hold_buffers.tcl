@@ -20,9 +20,13 @@ proc is_hold_buffer { inst } {
   return [regexp {^hold[0-9]+$} [$inst getName]]
 }
 
+proc clock_pin { inst } {
+  return [$inst findITerm [expr { [[$inst getMaster] isBlock] ? "clk" : "CLK" }]]
+}
+
 # clock path of a register or bank: the cells from its clock pin back to the port
 proc clock_path { inst } {
-  set pin [$inst findITerm [expr { [[$inst getMaster] isBlock] ? "clk" : "CLK" }]]
+  set pin [clock_pin $inst]
   set cells {}
   set net [$pin getNet]
   for { set depth 0 } { $depth < 60 && $net != "NULL" } { incr depth } {
@@ -171,7 +175,7 @@ dict for { iterm buffers } $endpoints {
   } else {
     set capture [clock_path $inst]
     set launch [clock_path $source]
-    if { [lindex $capture end] != [lindex $launch end] && [[lindex $capture end] getName] != [[lindex $launch end] getName] } {
+    if { [clock_port [clock_pin $inst]] != [clock_port [clock_pin $source]] } {
       set cause "core_clk and cfg_clk"
     } elseif { [delayed $capture] != [delayed $launch] } {
       set cause "delayed clock gate"
