@@ -153,7 +153,7 @@ Every flip-flop is a scan flip-flop, and the block has eight chains.
 Chains 0 to 6 are on core_clk and chain 7 is on cfg_clk, on scan_in[7:0] and scan_out[7:0].
 In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock.
 In func, scan_en must be held at 0.
-The chains are stitched after placement, and their order is that of the final netlist.
+The chains are stitched after placement and stitched again after the clock tree, leaf by leaf, so that neighbours on a chain share their clock buffer or gate. Their order is that of the final netlist, and chain 7 holds every cfg_clk register.
 
 
 Views

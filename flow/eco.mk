@@ -1,14 +1,14 @@
 .PHONY: eco
 
 # 11 ECO on the routed database, timed from its own extraction at the slow, fast and typical corners in both
-# modes. Either target may be set on make's command line for one run.
-# The hold target stands above zero by the few ps that a rerouted net can read differently at sign-off, where
-# the second pass's hold agreed with the final stage's within 0.1 ps. The top times the block flat, so no
-# margin for the top is held here.
-ECO_HOLD_TARGET = 2
-# Hold repair may spend setup down to this target and no further. Its new nets are timed from their global
-# routes until the stage extracts them again, and the target keeps room for that difference.
-ECO_SETUP_TARGET = 10
+# modes. The stage mends a miss of sign-off's own bars, since its timing of an unchanged database is sign-off's
+# (within 0.1 ps in the second full pass). A repair aims for the margins above them, so that the new and
+# rerouted nets, timed from their global routes until the stage extracts them again, still meet the bars.
+# Either target may be set on make's command line for one run.
+ECO_HOLD_TARGET = 0
+ECO_SETUP_TARGET = 0
+ECO_HOLD_MARGIN = 5
+ECO_SETUP_MARGIN = 10
 # Tcl files of edits for a function or metal-only change, sourced before the repair. None in the frozen design.
 ECO_EDITS =
 # A hold swap to a slower flavour needs this much setup slack at the cell, about twice the delay that the
@@ -20,6 +20,8 @@ ECO_ROUTE_ATTEMPTS = 2
 ECO_SETTINGS = $(BACKEND_SETTINGS) \
   ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
   ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_EDITS='$(ECO_EDITS)' \
   ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   ECO_SWAP_SETUP_ROOM=$(ECO_SWAP_SETUP_ROOM) \

@@ -4,6 +4,8 @@ set step $::env(ECO_STEP)
 set corners { slow fast typical }
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_target $::env(ECO_SETUP_TARGET)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 proc status_file { } {
   return $::env(REPORTS)/11_eco_status.txt
@@ -69,30 +71,38 @@ proc slower_flavour { master } {
   return [expr { $found == "NULL" ? "" : $found }]
 }
 
-# one cell a short path in each round, the one nearest its endpoint with setup to spare, until no path is
-# short or none has a cell left to slow; returns {cell {old new}}
+# one cell a short path in each round, the one nearest its endpoint with setup to spare, up to the launching
+# register, until no path is short or none has a cell left to slow; returns {cell {old new}}
 proc swap_for_hold { corners hold_target setup_room } {
   set swapped {}
   for { set round 0 } { $round < 8 } { incr round } {
-    set chosen {}
+    # The paths' pins are taken first, since a slack query recomputes the timing and frees the paths.
+    set candidates {}
     foreach corner $corners {
       foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_target \
         -group_path_count 1000 -endpoint_path_count 1] {
+        set outputs {}
         foreach point [lreverse [lrange [get_property $path points] 1 end-1]] {
           set pin [get_property $point pin]
-          if { [get_property $pin direction] != "output" } {
-            continue
+          if { [get_property $pin direction] == "output" } {
+            lappend outputs $pin
           }
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          if { [[$inst getMaster] isSequential] || [dict exists $swapped [$inst getName]] } {
-            continue
-          }
-          if { [slower_flavour [[$inst getMaster] getName]] == "" || [get_property $pin slack_max] < $setup_room } {
-            continue
-          }
-          dict set chosen [$inst getName] $inst
-          break
         }
+        lappend candidates $outputs
+      }
+    }
+    set chosen {}
+    foreach outputs $candidates {
+      foreach pin $outputs {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if { [string match ICG* [[$inst getMaster] getName]] || [dict exists $swapped [$inst getName]] } {
+          continue
+        }
+        if { [slower_flavour [[$inst getMaster] getName]] == "" || [get_property $pin slack_max] < $setup_room } {
+          continue
+        }
+        dict set chosen [$inst getName] $inst
+        break
       }
     }
     if { [dict size $chosen] == 0 } {
@@ -208,7 +218,7 @@ if { $step == "repair" } {
   # inputs are held to the same hold target.
   release_scan_enable
   set repair_view [corner_figures $corners]
-  note "targets: hold $hold_target ps and setup $setup_target ps at every corner, in func and shift" \
+  note "targets: hold $hold_target ps and setup $setup_target ps at every corner, in func and shift; a repair aims for $hold_margin and $setup_margin ps" \
     "func with scan_en free, as repaired\n[figure_lines $repair_view]"
   set missed [concat [lmap corner [misses $func] { list func $corner }] [lmap corner [misses $shift] { list shift $corner }]]
   set edits [expr { [info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : {} }]
@@ -248,16 +258,16 @@ if { $step == "repair" } {
   # of a cell share its footprint and pins, so the routed wires stay as they are.
   set swapped {}
   if { [least [corner_figures $corners] hold] < $hold_target } {
-    set swapped [swap_for_hold $corners $hold_target $::env(ECO_SWAP_SETUP_ROOM)]
+    set swapped [swap_for_hold $corners [expr { $hold_target + $hold_margin }] $::env(ECO_SWAP_SETUP_ROOM)]
     note "cells swapped to a slower flavour for hold: [dict size $swapped]" \
       {*}[lmap { name masters } $swapped { list "swapped $name [join $masters { -> }]" }]
   }
   set figures [corner_figures $corners]
   if { [least $figures setup] < $setup_target } {
-    repair_timing -setup -setup_margin $setup_target
+    repair_timing -setup -setup_margin $setup_margin
   }
   if { [least $figures hold] < $hold_target } {
-    repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   }
   note "func with scan_en free after the repair, new nets estimated from their global routes\n[figure_lines [corner_figures $corners]]"
 
@@ -268,7 +278,10 @@ if { $step == "repair" } {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+    set master [[$inst getMaster] getName]
+    set kept [expr { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == $master }]
+    set swap [expr { [dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] == $master }]
+    if { $kept || $swap } {
       if { [$inst getPlacementStatus] == "PLACED" } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -296,7 +309,7 @@ if { $step == "repair" } {
       continue
     }
     lassign [dict get $cells_before $name] old_master location orient
-    if { $old_master != $master && [dict exists $swapped $name] && $location == [$inst getLocation] } {
+    if { [dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] == $master } {
       continue
     } elseif { $old_master != $master } {
       lappend resized "$name $old_master $master"
