@@ -144,6 +144,30 @@ The first attempt on the first pass had the same kind (145 M1 and 176 M2 spacing
 The change touches 62 nets, so most of these markers probably stand where the router reads its own earlier wiring back from the database, and keep workers busy there.
 Every pin that stopped a route so far is a D, SE or SI pin of SDFHx1_ASAP7_75t_L, which has an M2 strap, and the other masters with M2 pin shapes in the block are ICGx1 (CLK), XNOR2x1, XOR2x1 and NOR3x2.
 
+Changes after these runs
+------------------------
+
+Commits 4731143 and 01a8684 changed the stage in four ways before the third full pass used it.
+
+- Each mode is timed at each corner in a session of its own, as sign-off times it.
+  With the three corners loaded in one session, the constraints take another register as the reference of the port budgets, and on the first closure trial's routed database the slow corner's setup read 1.0 ps there against 17.8 ps in a session of its own.
+- The stage mends a miss of sign-off's bars (hold and setup at 0 ps) and a repair aims for 5 ps of hold and 10 ps of setup above them (ECO_HOLD_MARGIN, ECO_SETUP_MARGIN).
+- Hold misses go first to a slower flavour of a cell on the short path, nearest the endpoint first and up to the launching register, where the cell keeps 30 ps of setup (ECO_SWAP_SETUP_ROOM). A flavour shares its cell's footprint and pins, so a change made of swaps alone is written without a route.
+- When cells were added or moved, every signal wire is removed and the block is routed again from its guides, in place of the attempts above that kept the untouched wires.
+
+Two runs on the second pass's database showed the swaps, with a forced hold target (ECO_HOLD_TARGET on make's command line) and the margin of 5 ps:
+
+.. code-block:: text
+
+   target 5 ps: 7 endpoints short at FF, 1 at SS and TT; 6 cells swapped, 1 BUFx2_ASAP7_75t_R added
+   target 4 ps: 5 endpoints short at FF; 4 cells swapped (u_fold_0/_0995_, _1337_, _1020_ OA21x2 SLVT to LVT,
+                u_fold_0/_1001_ LVT to RVT), 1 BUFx2_ASAP7_75t_R added;
+                hold in the repair's view after it: +8.7, +4.4, +6.5 ps at SS, FF and TT, setup unchanged
+
+In both runs the endpoint left for the buffer was the crossing u_seq/round_toggle to u_regs/round_seen, whose cells had under 30 ps of setup to give.
+Both runs were stopped as they began the route from the guides, since the third full pass's detailed route needed the machine's memory, so the route from the guides, the extraction after it and the stage's report after a change were not run.
+The first run also showed a fault, since fixed: a swapped cell was legalized with the new cells, counted as resized, and its nets were routed again.
+
 Not checked
 -----------
 
