@@ -200,6 +200,11 @@ if { $step == "timing" } {
   read_spef $::env(RESULTS)/$database.spef
   set figures [corner_figures $corner]
   write_dict [figures_file $database ${mode}_$corner] $figures
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::hold_target -group_path_count 1000 -endpoint_path_count 1] {
+    dict set short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  write_dict [figures_file $database ${mode}_${corner}_short] $short
   report_to 11_eco_${database}_${mode}_${corner}_paths.txt [join [list "$mode on $database at $corner" [figure_lines $figures] [captured {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
@@ -217,6 +222,33 @@ if { $step == "repair" } {
   # The repair times func with scan_en free, as the earlier stages do, so that the shift paths into the scan
   # inputs are held to the same hold target.
   release_scan_enable
+
+  # With the three corners loaded, the constraints take another register as the reference of the port
+  # budgets, and a scan input fed from scan_in[2] missed hold by 3.3 ps at SS alone but passed by 2.9 ps here.
+  # Each endpoint that a corner's own session found short gets extra hold uncertainty at its clock pin for
+  # the difference, so that the repair sees it as short as sign-off does.
+  set excess {}
+  foreach corner $corners {
+    dict for { name slack } [read_dict [figures_file 10_route func_${corner}_short]] {
+      set pin [get_pins $name]
+      set path [lindex [find_timing_paths -to $pin -scenes $corner -path_delay min] 0]
+      set difference [expr { $path == "" ? 0.0 : [get_property $path slack] - $slack }]
+      if { $difference > 0 && (![dict exists $excess $name] || $difference > [dict get $excess $name]) } {
+        dict set excess $name $difference
+      }
+    }
+  }
+  dict for { name difference } $excess {
+    if { ![regexp {^(.*)/[^/]+$} $name match instance] } {
+      continue
+    }
+    set clock [concat [get_pins -quiet $instance/CLK] [get_pins -quiet $instance/clk]]
+    if { [llength $clock] == 1 } {
+      set_clock_uncertainty -hold [expr { [sdc_uncertainty hold] + $difference }] $clock
+    }
+  }
+  note "endpoints with their hold as their own corner reads it: [dict size $excess]" \
+    {*}[lmap { name difference } $excess { format "%s +%.1f ps" $name $difference }]
   set repair_view [corner_figures $corners]
   note "targets: hold $hold_target ps and setup $setup_target ps at every corner, in func and shift; a repair aims for $hold_margin and $setup_margin ps" \
     "func with scan_en free, as repaired\n[figure_lines $repair_view]"
