@@ -168,6 +168,15 @@ In both runs the endpoint left for the buffer was the crossing u_seq/round_toggl
 Both runs were stopped as they began the route from the guides, since the third full pass's detailed route needed the machine's memory, so the route from the guides, the extraction after it and the stage's report after a change were not run.
 The first run also showed a fault, since fixed: a swapped cell was legalized with the new cells, counted as resized, and its nets were routed again.
 
+In the third full pass
+----------------------
+
+The third full pass (runs/full_third.rst) was the stage's first change that ran to the end.
+Its routed database missed hold at SS and FF on one scan input each (-3.3 and -1.6 ps).
+The first run there failed its own check at SS, since its repair session, with three corners loaded, read the SS endpoint at +2.9 ps; commit 16f8741 gives such endpoints their own corner's hold in the repair session.
+The second run swapped two repeaters to RVT, added ten BUFx2_ASAP7_75t_R, and routed the whole block again from its guides in one attempt of 2,585 s (29.8 GB) with no violation and no DRT-1231, after which hold was +4.9, +4.2 and +8.3 ps at SS, FF and TT in func and setup +30.3, +187.1 and +126.0 ps.
+The whole stage took 2,735 s for the change and about 10 minutes for the extractions and the twelve timing sessions.
+
 Not checked
 -----------
 

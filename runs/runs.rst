@@ -97,3 +97,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - -
      - 9,837 cells, 11,236 banks
      - closure_trials.rst
+   * - third full pass, make signoff from a clean checkout
+     - 16f8741
+     - GDS, ECO, whole sign-off, own checks
+     - +23.5 (FF +199.6)
+     - 0
+     - +5.0 (TT +8.3, FF +4.2)
+     - 0
+     - 0 (97 of 484 windows), router 0; electrical fails on slew at 15 pins
+     - 9,859 cells, 11,236 banks
+     - full_third.rst
