@@ -21,7 +21,7 @@ No scan chain crosses between them, so their relative phase in shift does not ma
 Both clock pins are at the middle of the South edge.
 Inside the block, core_clk meets the two root clock gates right after its pin, and the rest of each tree is the block's own.
 
-The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check on the second full pass (runs/full_second.rst):
+The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check on the third full pass (runs/full_third.rst):
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +31,35 @@ The mean arrival at the block's registers, from each clock pin, was measured by 
      - TT
      - FF
    * - core_clk
-     - 495.5 ps
-     - 364.3 ps
-     - 290.7 ps
+     - 497.9 ps
+     - 362.7 ps
+     - 286.6 ps
    * - cfg_clk
-     - 543.1 ps
-     - 400.1 ps
-     - 315.4 ps
+     - 497.5 ps
+     - 366.3 ps
+     - 288.7 ps
 
 The top balances its own trees to these figures, or to those of the Liberty view that the same run wrote.
-Hold inside the block has only 3.0 ps to spare at TT and FF (runs/full_second.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
+The crossings between the two clocks tolerate this much skew between the two clock pins, from the extracted timing of the final layout (flow/final.tcl), beyond the block's own clock uncertainty of 28 ps for setup and 8 ps for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cfg_clk later than core_clk
+     - cfg_clk earlier than core_clk
+   * - SS
+     - 20.4 ps
+     - 145.9 ps
+   * - TT
+     - 13.7 ps
+     - 94.2 ps
+   * - FF
+     - 9.7 ps
+     - 58.3 ps
+
+A later cfg_clk eats the hold of the crossings from core_clk and the setup of those from cfg_clk, and an earlier one the reverse.
+Hold inside the block has 4.2 ps to spare at FF and 4.9 ps at SS after the ECO stage (runs/full_third.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
 
 
 Resets
@@ -137,6 +156,27 @@ While it waits, the root clock gates stop the clocks of the datapath and of the 
 Both clock inputs keep running, and the top need not stop them.
 The target for idle standard-cell power is at most 15% of the full-load figure, both measured at TT with the testbench's activity.
 Full load is round 1's evaluation and fold passes.
+
+The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power on the third full pass), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells
+     - banks
+     - total
+   * - full load
+     - 43.689 mW
+     - 24.051 mW
+     - 67.741 mW
+   * - idle
+     - 2.133 mW
+     - 1.031 mW
+     - 3.164 mW
+
+The bank figures rest on the banks' typical-only view, which charges every clock edge and each input toggle and nothing per read or write, so they are estimates.
+The read data of the banks takes its activity from the workload's simulation of the plain-write bank model.
 
 Static IR drop inside the block is at most 2% per rail, with each of the eight banks counted at 3 mW.
 That is the block's own share from its M9 grid to the cells.
