@@ -14,7 +14,7 @@ The placed block with its units coloured is doc/images/sce_placed.png (runs/plac
 
 The block is not signed off.
 The third full pass, `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout, ended in SIGNOFF FAIL on one check, electrical: 2 pins over the 320 ps slew limit at SS (332.2 ps at most) and 13 at FF (322.3 ps at most), in both modes, with every other check passing or not applicable.
-That miss stands in signoff/pending with its cause, so a sign-off run on this layout ends in SIGNOFF OPEN, and its fix is the next work (the ECO stage, which times the extraction, does not yet repair slew).
+That miss stands in signoff/pending with its figure and cause, added after the run, and its fix is the next work (the ECO stage, which times the extraction, does not yet repair slew).
 The figures below come from that run, on commit 16f8741 (a clean clone of 4731143, restarted after detailed routing on the same clone fast-forwarded to 16f8741, which changed only the ECO stage), unless the row names another run; runs/full_third.rst is its record and runs/signoff.csv holds the recorded figures.
 The second full pass (runs/full_second.rst, commit 65b69fc) was signed off, and runs/full_third.rst compares the two.
 The RTL is that of commit 89af292 with the bank assertion moved into sce at 03e55dc, which synthesis removes, and the outline (211.68 um square) is a locked limit.
