@@ -1,14 +1,20 @@
 .PHONY: eco
 
 # 11 ECO on the routed database, timed from its own extraction at the slow, fast and typical corners in both
-# modes. The stage mends a miss of sign-off's own bars, since its timing of an unchanged database is sign-off's
-# (within 0.1 ps in the second full pass). A repair aims for the margins above them, so that the new and
-# rerouted nets, timed from their global routes until the stage extracts them again, still meet the bars.
+# modes. The stage mends a miss of sign-off's own bars on setup, hold, slew and capacitance, since its timing
+# of an unchanged database is sign-off's (hold within 0.1 ps in the second full pass, slew equal in the
+# third). A repair aims for the margins above them, so that the new and rerouted nets, timed from their
+# global routes until the stage extracts them again, still meet the bars.
 # Either target may be set on make's command line for one run.
 ECO_HOLD_TARGET = 0
 ECO_SETUP_TARGET = 0
 ECO_HOLD_MARGIN = 5
 ECO_SETUP_MARGIN = 10
+# Slew is held to the cells' max_transition in every corner's Liberty, which sign-off's electrical check also
+# applies, and a repair aims for the margin under it. The route of the whole block from its guides that
+# follows a change moved the slew of long nets by -31 to +11 ps at FF in the third full pass.
+ECO_SLEW_LIMIT = 320
+ECO_SLEW_MARGIN = 30
 # Tcl files of edits for a function or metal-only change, sourced before the repair. None in the frozen design.
 ECO_EDITS =
 # A hold swap to a slower flavour needs this much setup slack at the cell, about twice the delay that the
@@ -22,6 +28,8 @@ ECO_SETTINGS = $(BACKEND_SETTINGS) \
   ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_EDITS='$(ECO_EDITS)' \
   ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   ECO_SWAP_SETUP_ROOM=$(ECO_SWAP_SETUP_ROOM) \

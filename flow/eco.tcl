@@ -6,6 +6,8 @@ set hold_target $::env(ECO_HOLD_TARGET)
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set slew_margin $::env(ECO_SLEW_MARGIN)
 
 proc status_file { } {
   return $::env(REPORTS)/11_eco_status.txt
@@ -49,10 +51,13 @@ proc corner_figures { corners } {
 }
 
 proc figure_lines { figures } {
-  set lines [list [format "%-8s %10s %10s %10s %10s %8s" corner setup_wns setup_tns hold_wns hold_tns short]]
+  set lines [list [format "%-8s %10s %10s %10s %10s %8s %9s %8s" corner setup_wns setup_tns hold_wns hold_tns short slew_over cap_over]]
   dict for { corner values } $figures {
+    set slew_over -
+    set capacitance_over -
     dict with values {
-      lappend lines [format "%-8s %10.1f %10.1f %10.1f %10.1f %8d" $corner $setup $setup_tns $hold $hold_tns $short]
+      lappend lines [format "%-8s %10.1f %10.1f %10.1f %10.1f %8d %9s %8s" $corner $setup $setup_tns $hold $hold_tns $short \
+        $slew_over $capacitance_over]
     }
   }
   return [join $lines "\n"]
@@ -60,6 +65,104 @@ proc figure_lines { figures } {
 
 proc least { figures key } {
   return [tcl::mathfunc::min {*}[lmap values [dict values $figures] { dict get $values $key }]]
+}
+
+# pins over their slew or capacitance limit, as the timer's report lists them; every line of the report that
+# is neither a heading nor a pin is an error, so that a change of its format cannot pass as no violation
+proc electrical_violators { } {
+  set found [dict create slew {} capacitance {}]
+  set kind ""
+  foreach line [split [captured { report_check_types -max_slew -max_capacitance -violators }] "\n"] {
+    if { [regexp {^max (slew|capacitance)$} [string trim $line] match kind] } {
+      continue
+    }
+    if { [string trim $line] == "" || [regexp {^(Pin\s|-+$)} $line] } {
+      continue
+    }
+    if { $kind == "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line match pin limit value slack] } {
+      error "unparsed line in the slew and capacitance report: $line"
+    }
+    dict set found $kind $pin $slack
+  }
+  return $found
+}
+
+proc electrical_figures { } {
+  set violators [electrical_violators]
+  set slews [dict get $violators slew]
+  return [dict create slew_over [dict size $slews] \
+    slew_slack [expr { [dict size $slews] ? [tcl::mathfunc::min {*}[dict values $slews]] : 0.0 }] \
+    capacitance_over [dict size [dict get $violators capacitance]]]
+}
+
+# the cell outputs that drive the pins over a limit
+proc violating_drivers { violators } {
+  set drivers {}
+  foreach kind { slew capacitance } {
+    foreach name [dict keys [dict get $violators $kind]] {
+      set pin [get_pins -quiet $name]
+      if { $pin == "" } {
+        continue
+      }
+      set pins [expr { [get_property $pin direction] == "output" ? $pin : [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] }]
+      foreach driver $pins {
+        dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [$driver instance]]
+      }
+    }
+  }
+  return $drivers
+}
+
+# the next faster flavour of a cell that may be used, RVT to LVT to SLVT
+proc faster_flavour { master } {
+  if { ![regexp {^(.*_ASAP7_75t)_(R|L)$} $master match base flavour] } {
+    return ""
+  }
+  set name ${base}_[dict get { R L L SL } $flavour]
+  foreach pattern $::env(DONT_USE) {
+    if { [string match $pattern $name] } {
+      return ""
+    }
+  }
+  set found [[ord::get_db] findMaster $name]
+  return [expr { $found == "NULL" ? "" : $found }]
+}
+
+# Drivers of pins over the slew or capacitance target take a faster flavour, one step a round, as long as
+# their nets still miss; a driver that misses on its fastest flavour gets its first master back and is left
+# to repair_design. Returns {cell {old new}} of the swaps kept.
+proc swap_for_slew { } {
+  set first {}
+  set left {}
+  for { set round 0 } { $round < 2 } { incr round } {
+    set drivers [violating_drivers [electrical_violators]]
+    set swapped 0
+    dict for { name inst } $drivers {
+      set master [faster_flavour [[$inst getMaster] getName]]
+      if { $master == "" } {
+        continue
+      }
+      if { ![dict exists $first [$inst getName]] } {
+        dict set first [$inst getName] [list $inst [[$inst getMaster] getName]]
+      }
+      $inst swapMaster $master
+      incr swapped
+    }
+    if { $swapped == 0 } {
+      break
+    }
+  }
+  set missing [dict values [violating_drivers [electrical_violators]]]
+  set kept {}
+  dict for { name entry } $first {
+    lassign $entry inst master
+    if { $inst in $missing } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      dict set kept $name [list $master [[$inst getMaster] getName]]
+    }
+  }
+  return $kept
 }
 
 # the next slower flavour of a cell, SLVT to LVT to RVT
@@ -121,21 +224,25 @@ proc swap_for_hold { corners hold_target setup_room } {
 proc misses { figures } {
   set missed {}
   dict for { corner values } $figures {
-    if { [dict get $values setup] < $::setup_target || [dict get $values hold] < $::hold_target } {
+    if { [dict get $values setup] < $::setup_target || [dict get $values hold] < $::hold_target
+      || [dict get $values slew_over] > 0 || [dict get $values capacitance_over] > 0 } {
       lappend missed $corner
     }
   }
   return $missed
 }
 
+# The constraints set the port budgets from the clock arrival that they measure as they are read, so the
+# extraction is read before them, as sign-off reads it. Read after them, it left SS setup 6.8 ps better than
+# sign-off's in the third full pass.
 proc load_timed { database mode } {
   load_corners $database.odb $::corners
   set_wire_models
   set_supply_layers
-  read_mode $mode
   foreach corner $::corners {
     read_spef -corner $corner $::env(RESULTS)/$database.spef
   }
+  read_mode $mode
 }
 
 proc record_timing { database mode } {
@@ -196,9 +303,10 @@ if { $step == "timing" } {
   load_corners $database.odb $corner
   set_wire_models
   set_supply_layers
-  read_mode $mode
   read_spef $::env(RESULTS)/$database.spef
+  read_mode $mode
   set figures [corner_figures $corner]
+  dict set figures $corner [dict merge [dict get $figures $corner] [electrical_figures]]
   write_dict [figures_file $database ${mode}_$corner] $figures
   set short {}
   foreach path [find_timing_paths -path_delay min -slack_max $::hold_target -group_path_count 1000 -endpoint_path_count 1] {
@@ -208,6 +316,7 @@ if { $step == "timing" } {
   report_to 11_eco_${database}_${mode}_${corner}_paths.txt [join [list "$mode on $database at $corner" [figure_lines $figures] [captured {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
+    report_check_types -max_slew -max_capacitance -violators
   }]] "\n\n"] 0
   exit
 }
@@ -286,6 +395,26 @@ if { $step == "repair" } {
     source $file
   }
 
+  # Slew and capacitance are mended against the limit less a margin, first by a faster flavour of the
+  # driver, then by repair_design. The tighter limit stays for the timing repair, so that its buffers keep
+  # the margin too. In the third full pass, placement's estimate put a 93-load net at FF and a NAND2x1 on
+  # 19 fF at SS under 300 ps, and the extraction put them at 322 and 332 ps. A driver is kept on a faster
+  # flavour only where that clears every pin of its net at every corner.
+  set_max_transition [expr { $slew_limit - $slew_margin }] [current_design]
+  set faster {}
+  if { [llength [concat {*}[dict values [electrical_violators]]]] > 0 } {
+    set faster [swap_for_slew]
+    note "cells swapped to a faster flavour for slew or capacitance: [dict size $faster]" \
+      {*}[lmap { name masters } $faster { list "swapped $name [join $masters { -> }]" }]
+    set left [electrical_violators]
+    if { [llength [concat {*}[dict values $left]]] > 0 } {
+      note "pins over [expr { $slew_limit - $slew_margin }] ps of slew after the swaps: [dict size [dict get $left slew]], over their capacitance limit: [dict size [dict get $left capacitance]]; repair_design runs"
+      repair_design
+    }
+    set left [electrical_violators]
+    note "pins over the slew or capacitance target after the repair: [dict size [dict get $left slew]] slew, [dict size [dict get $left capacitance]] capacitance"
+  }
+
   # Hold misses of a few ps are mended first by a slower flavour of a cell on the short path. The flavours
   # of a cell share its footprint and pins, so the routed wires stay as they are.
   set swapped {}
@@ -312,7 +441,8 @@ if { $step == "repair" } {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set kept [expr { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == $master }]
-    set swap [expr { [dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] == $master }]
+    set swap [expr { ([dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] == $master)
+      || ([dict exists $faster $name] && [lindex [dict get $faster $name] 1] == $master) }]
     if { $kept || $swap } {
       if { [$inst getPlacementStatus] == "PLACED" } {
         $inst setPlacementStatus LOCKED
@@ -341,7 +471,8 @@ if { $step == "repair" } {
       continue
     }
     lassign [dict get $cells_before $name] old_master location orient
-    if { [dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] == $master } {
+    if { ([dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] == $master)
+      || ([dict exists $faster $name] && [lindex [dict get $faster $name] 1] == $master) } {
       continue
     } elseif { $old_master != $master } {
       lappend resized "$name $old_master $master"
@@ -383,7 +514,7 @@ if { $step == "repair" } {
     write_db $::env(RESULTS)/11_eco.odb
     note "no net changed, so no route runs"
     write_dict [status_file] [dict create changed 1 missed $missed edits $edits added $added resized $resized \
-      moved $moved removed $removed swapped $swapped rerouted 0 access_nets {} attempts 0 markers 0 \
+      moved $moved removed $removed swapped $swapped faster $faster rerouted 0 access_nets {} attempts 0 markers 0 \
       report [join $::reports "\n\n"]]
     exit
   }
@@ -441,7 +572,7 @@ if { $step == "repair" } {
   set markers [read_dict $::env(REPORTS)/11_eco_route.txt]
   note "detailed route attempts: $attempt\nrouter violations: $markers"
   write_dict [status_file] [dict create changed 1 missed $missed edits $edits added $added resized $resized \
-    moved $moved removed $removed swapped $swapped rerouted $destroyed access_nets $access_nets attempts $attempt \
+    moved $moved removed $removed swapped $swapped faster $faster rerouted $destroyed access_nets $access_nets attempts $attempt \
     markers $markers report [join $::reports "\n\n"]]
   exit
 }
@@ -475,8 +606,8 @@ if { $step == "route" } {
 if { $step == "report" } {
   set status [read_dict [status_file]]
   set after_database [expr { [dict get $status changed] ? "11_eco" : "10_route" }]
-  set lines [list [format "%-6s %-8s %13s %13s %12s %12s %7s %7s" mode corner setup_before setup_after \
-    hold_before hold_after short_b short_a]]
+  set lines [list [format "%-6s %-8s %13s %13s %12s %12s %7s %7s %7s %7s %6s %6s" mode corner setup_before setup_after \
+    hold_before hold_after short_b short_a slew_b slew_a cap_b cap_a]]
   set failed {}
   foreach mode { func shift } {
     set before [read_dict [figures_file 10_route $mode]]
@@ -484,14 +615,16 @@ if { $step == "report" } {
     foreach corner $corners {
       set b [dict get $before $corner]
       set a [dict get $after $corner]
-      lappend lines [format "%-6s %-8s %13.1f %13.1f %12.1f %12.1f %7d %7d" $mode $corner \
-        [dict get $b setup] [dict get $a setup] [dict get $b hold] [dict get $a hold] [dict get $b short] [dict get $a short]]
-      if { [dict get $a setup] < $setup_target || [dict get $a hold] < $hold_target } {
+      lappend lines [format "%-6s %-8s %13.1f %13.1f %12.1f %12.1f %7d %7d %7d %7d %6d %6d" $mode $corner \
+        [dict get $b setup] [dict get $a setup] [dict get $b hold] [dict get $a hold] [dict get $b short] [dict get $a short] \
+        [dict get $b slew_over] [dict get $a slew_over] [dict get $b capacitance_over] [dict get $a capacitance_over]]
+      if { [dict get $a setup] < $setup_target || [dict get $a hold] < $hold_target
+        || [dict get $a slew_over] > 0 || [dict get $a capacitance_over] > 0 } {
         lappend failed "$mode $corner"
       }
     }
   }
-  set text [list [dict get $status report] "slack in ps of each mode and corner before and after, and endpoints short of the hold target\n[join $lines "\n"]"]
+  set text [list [dict get $status report] "slack in ps of each mode and corner before and after, endpoints short of the hold target, and pins over their slew or capacitance limit\n[join $lines "\n"]"]
   if { [llength $failed] > 0 } {
     lappend text "target missed after the stage: [join $failed {, }]"
   } else {

@@ -46,8 +46,8 @@ if { $step == "timing" } {
   load_corners final.odb $corner
   set_wire_models
   set_supply_layers
-  read_mode $mode
   read_spef $::env(RESULTS)/final.spef
+  read_mode $mode
   set reports [list "$mode at $corner" [slack_table $corner] [clock_latencies] [captured {
     report_clock_skew -setup
     report_clock_skew -hold

@@ -6,13 +6,14 @@ source [file join [file dirname [info script]] scan.tcl]
 load_corners $::env(STAGE).odb fast
 set_wire_models
 set_supply_layers
-read_mode func
-release_scan_enable
 if { [file exists $::env(RESULTS)/final.spef] && $::env(STAGE) == "final" } {
   read_spef $::env(RESULTS)/final.spef
+  read_mode func
 } else {
+  read_mode func
   estimate_parasitics -placement
 }
+release_scan_enable
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
