@@ -127,15 +127,45 @@ $(VIEWS)/sce_%.lib: $(RESULTS)/final.odb $(REPORTS)/final_timing.txt flow/views.
 	@mkdir -p $(VIEWS)
 	$(call openroad,views_$*,$(BACKEND_SETTINGS) VIEWS=$(VIEWS) VIEW=lib CORNER=$*,flow/views.tcl)
 
-# the views handed to chip integration, gathered in one folder
+# The views handed to chip integration, gathered in one folder. ASAP7 has one set of extraction rules, and
+# sign-off reads its one extraction at every corner, so each corner's SPEF is a copy of final.spef.
 HANDOFF = $(BUILD)/handoff
 
 handoff: gds views
 	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/final.spef $(VIEWS)/sce.lef $(HANDOFF)/
+	rm -f $(HANDOFF)/final.spef
+	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(VIEWS)/sce.lef $(HANDOFF)/
 	cp $(foreach corner,$(CORNERS),$(VIEWS)/sce_$(corner).lib) $(HANDOFF)/
+	for corner in $(CORNERS); do cp $(RESULTS)/final.spef $(HANDOFF)/sce_$$corner.spef; done
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	$(MAKE) --no-print-directory read-views
 	ls -l $(HANDOFF)
+
+# Each view read once by the tool that the top uses on it, into one report: the netlist with its parasitics
+# and constraints, the abstract in a top, the timing view of each corner in a top of its own, and the GDS
+# against the abstract's pins. A session fails on any mismatch. The die side is the specification's.
+DIE_SIDE = 211.68
+READ_VIEWS = netlist shift lef $(foreach corner,$(CORNERS),liberty_$(corner)) gds
+READ_SETTINGS = $(BACKEND_SETTINGS) $(FLOORPLAN_SETTINGS) HANDOFF=$(HANDOFF) CORNERS='$(CORNERS)' DIE_SIDE=$(DIE_SIDE)
+
+.PHONY: read-views
+read-views: $(foreach view,$(READ_VIEWS),$(REPORTS)/read_$(view).txt)
+	cat $^ > $(HANDOFF)/read_views.txt
+
+$(REPORTS)/read_netlist.txt: FORCE
+	$(call openroad,read_netlist,$(READ_SETTINGS) VIEW=netlist,flow/read_views.tcl)
+
+$(REPORTS)/read_shift.txt: FORCE
+	$(call openroad,read_shift,$(READ_SETTINGS) VIEW=shift,flow/read_views.tcl)
+
+$(REPORTS)/read_lef.txt: $(REPORTS)/read_netlist.txt FORCE
+	$(call openroad,read_lef,$(READ_SETTINGS) VIEW=lef,flow/read_views.tcl)
+
+$(REPORTS)/read_liberty_%.txt: $(REPORTS)/read_netlist.txt FORCE
+	$(call openroad,read_liberty_$*,$(READ_SETTINGS) VIEW=liberty CORNER=$*,flow/read_views.tcl)
+
+$(REPORTS)/read_gds.txt: FORCE
+	$(call openroad,read_gds,$(READ_SETTINGS) VIEW=gds,flow/read_views.tcl)
 
 # the estimates that repair reads against the extraction, and the hold buffers by cause
 ESTIMATES = placement global_routing
