@@ -19,7 +19,7 @@ SIGNOFF = signoff run signoff/sce.toml -j $(NUM_CORES)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
-.PHONY: all synth floorplan pdn scan_swap gpl scan_stitch place image check-placed ci signoff clean FORCE
+.PHONY: all synth floorplan pdn scan_swap gpl scan_stitch place image check-placed ci signoff drc-draws clean FORCE
 all: handoff
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -179,6 +179,20 @@ signoff:
 	SPEF=$(RESULTS)/final.spef checks/power/run.sh || status=1; \
 	ODB=$(FINAL) openroad -no_init -no_splash -exit checks/slvt_share.tcl || status=1; \
 	$(MAKE) check-placed PLACED=$(FINAL) || status=1; \
+	exit $$status
+
+# Further draws of sign-off's DRC windows, one folder a seed, and the share of the die that the windows judged
+# by the full run and these draws cover, counted from the window layouts and notes that each draw leaves.
+DRC_SEEDS = 1 2 3 4 5 6
+DRC_DRAWS = build/signoff/sce/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed_$(seed)/drc)
+
+drc-draws:
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) --only drc --seed $$seed --out build/signoff/drc_seed_$$seed || status=1; \
+	done; \
+	$(or $(PYTHON_EXE),python3) flow/drc_windows.py $(DRC_DRAWS) > build/signoff/drc_windows.txt || status=1; \
+	cat build/signoff/drc_windows.txt; \
 	exit $$status
 
 clean:
