@@ -127,25 +127,42 @@ $(VIEWS)/sce_%.lib: $(RESULTS)/final.odb $(REPORTS)/final_timing.txt flow/views.
 	@mkdir -p $(VIEWS)
 	$(call openroad,views_$*,$(BACKEND_SETTINGS) VIEWS=$(VIEWS) VIEW=lib CORNER=$*,flow/views.tcl)
 
+# the constraints of each mode resolved at each corner, each in a session of its own
+MODES = func shift
+RESOLVED = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+.PHONY: resolved-sdc
+resolved-sdc: $(foreach run,$(RESOLVED),$(VIEWS)/sce_$(run).sdc)
+
+$(VIEWS)/sce_%.sdc: $(RESULTS)/final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call openroad,views_$*,$(BACKEND_SETTINGS) VIEWS=$(VIEWS) VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),flow/views.tcl)
+
 # The views handed to chip integration, gathered in one folder. ASAP7 has one set of extraction rules, and
 # sign-off reads its one extraction at every corner, so each corner's SPEF is a copy of final.spef.
 HANDOFF = $(BUILD)/handoff
 
+# The constraint sessions and the readings run two at once, since each spends about half its time reading
+# the SPEF on one thread.
+HANDOFF_JOBS = 2
+
 handoff: gds views
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) resolved-sdc
 	@mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/final.spef
 	cp $(RESULTS)/final.gds $(RESULTS)/final.v $(VIEWS)/sce.lef $(HANDOFF)/
 	cp $(foreach corner,$(CORNERS),$(VIEWS)/sce_$(corner).lib) $(HANDOFF)/
 	for corner in $(CORNERS); do cp $(RESULTS)/final.spef $(HANDOFF)/sce_$$corner.spef; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	$(MAKE) --no-print-directory read-views
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(foreach run,$(RESOLVED),$(VIEWS)/sce_$(run).sdc) $(HANDOFF)/
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) read-views
 	ls -l $(HANDOFF)
 
 # Each view read once by the tool that the top uses on it, into one report: the netlist with its parasitics
-# and constraints, the abstract in a top, the timing view of each corner in a top of its own, and the GDS
-# against the abstract's pins. A session fails on any mismatch. The die side is the specification's.
+# and constraints, each resolved SDC on it, the abstract in a top, the timing view of each corner in a top of
+# its own, and the GDS against the abstract's pins. A session fails on any mismatch. The die side is the
+# specification's.
 DIE_SIDE = 211.68
-READ_VIEWS = netlist shift lef $(foreach corner,$(CORNERS),liberty_$(corner)) gds
+READ_VIEWS = netlist shift $(foreach run,$(RESOLVED),sdc_$(run)) lef $(foreach corner,$(CORNERS),liberty_$(corner)) gds
 READ_SETTINGS = $(BACKEND_SETTINGS) $(FLOORPLAN_SETTINGS) HANDOFF=$(HANDOFF) CORNERS='$(CORNERS)' DIE_SIDE=$(DIE_SIDE)
 
 .PHONY: read-views
@@ -157,6 +174,9 @@ $(REPORTS)/read_netlist.txt: FORCE
 
 $(REPORTS)/read_shift.txt: FORCE
 	$(call openroad,read_shift,$(READ_SETTINGS) VIEW=shift,flow/read_views.tcl)
+
+$(REPORTS)/read_sdc_%.txt: FORCE
+	$(call openroad,read_sdc_$*,$(READ_SETTINGS) VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),flow/read_views.tcl)
 
 $(REPORTS)/read_lef.txt: $(REPORTS)/read_netlist.txt FORCE
 	$(call openroad,read_lef,$(READ_SETTINGS) VIEW=lef,flow/read_views.tcl)

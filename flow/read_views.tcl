@@ -36,6 +36,65 @@ proc read_kit_lefs { } {
   }
 }
 
+# the netlist with the kit's cells at one corner and that corner's parasitics
+proc load_netlist { corner } {
+  read_kit_lefs
+  source $::env(PLATFORM_TCL)
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+  read_verilog $::handoff/final.v
+  link_design sce
+  read_spef $::handoff/sce_$corner.spef
+}
+
+# two slacks within 0.1 ps, or both infinite
+proc same_slack { first second } {
+  if { $first eq $second } {
+    return 1
+  }
+  if { ![string is double -strict $first] || ![string is double -strict $second] } {
+    return 0
+  }
+  return [expr { abs($first - $second) <= 0.1 }]
+}
+
+# The worst setup and hold slack and the slack at every port, against those of the final database with its
+# extraction and the mode's source SDC, kept by the session that wrote the resolved constraints
+proc compare_with_final { mode corner } {
+  set channel [open $::env(REPORTS)/constraints_${mode}_$corner.txt]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  if { ![regexp {setup WNS (\S+) ps, hold WNS (\S+) ps} [lindex $lines 0] -> final_setup final_hold] } {
+    error "no worst slacks in constraints_${mode}_$corner.txt"
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  note [format "  %s at %s: setup WNS %.2f ps, hold WNS %.2f ps" $mode $corner $setup $hold]
+  check { [same_slack $setup $final_setup] && [same_slack $hold $final_hold] } \
+    [format "setup and hold WNS within 0.1 ps of the final database's with the source SDC (%.2f and %.2f ps)" \
+      $final_setup $final_hold] [list [format "%.4f and %.4f ps" $setup $hold]]
+
+  set slacks {}
+  foreach port [get_ports *] {
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  set different {}
+  foreach line [lrange $lines 1 end] {
+    lassign $line name final_port_setup final_port_hold
+    if { ![dict exists $slacks $name] } {
+      lappend different "$name (no port)"
+      continue
+    }
+    lassign [dict get $slacks $name] port_setup port_hold
+    if { ![same_slack $port_setup $final_port_setup] || ![same_slack $port_hold $final_port_hold] } {
+      lappend different "$name (setup $port_setup against $final_port_setup, hold $port_hold against $final_port_hold)"
+    }
+  }
+  check { [llength $different] == 0 && [llength $lines] - 1 == [dict size $slacks] } \
+    "setup and hold slack within 0.1 ps of the final database's at each of the [dict size $slacks] ports" $different
+}
+
 # warnings and errors of a command, which fails with its log
 proc captured_warnings { script } {
   utl::redirectStringBegin
@@ -216,8 +275,7 @@ if { $view == "netlist" } {
   set ::clock_tree_built 1
   set warnings [captured_warnings { read_sdc $handoff/sce_func.sdc }]
   check { [llength $warnings] == 0 } "read without a warning" $warnings
-  note [format "  func at %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  compare_with_final func $corner
 
   # Which ports the flat netlist times in func, the reference for the timing view's arcs. Outputs are asked
   # for setup only, since one clock-to-output arc serves both checks.
@@ -248,21 +306,32 @@ if { $view == "netlist" } {
 # the shift constraints on the netlist and its parasitics, in a session of their own
 if { $view == "shift" } {
   set corner [lindex $::env(CORNERS) 0]
-  read_kit_lefs
-  source $::env(PLATFORM_TCL)
-  foreach lib [corner_libraries $corner] {
-    read_liberty $lib
-  }
-  read_verilog $handoff/final.v
-  link_design sce
-  read_spef $handoff/sce_$corner.spef
+  load_netlist $corner
   note "sce_shift.sdc, read by OpenROAD on the netlist and its parasitics at $corner"
   set ::clock_tree_built 1
   set warnings [captured_warnings { read_sdc $handoff/sce_shift.sdc }]
   check { [llength $warnings] == 0 } "read without a warning" $warnings
-  note [format "  shift at %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  compare_with_final shift $corner
   finish read_shift.txt
+}
+
+# A resolved SDC on the netlist with its corner's parasitics and Liberty, in a session that never sources the
+# sign-off helper, and without ::clock_tree_built, so that the file's clocks and budgets stand alone
+if { $view == "sdc" } {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  set name sce_${mode}_$corner.sdc
+  note "$name, read by OpenROAD on the netlist and its parasitics at $corner"
+  load_netlist $corner
+  set channel [open $handoff/$name]
+  set outside [regexp -all -inline -line {^\s*source\s.*$|^.*/opt/.*$} [read $channel]]
+  close $channel
+  check { [llength $outside] == 0 } "no source command and no path under /opt" $outside
+  set warnings [captured_warnings { read_sdc $handoff/$name }]
+  check { [llength $warnings] == 0 } "read without a warning" $warnings
+  check { ![namespace exists ::clock_arrival] } "the session never sourced the sign-off helper"
+  compare_with_final $mode $corner
+  finish read_sdc_${mode}_$corner.txt
 }
 
 # the abstract with the kit's LEFs, then in a top of sce for its pin list against the netlist's ports

@@ -13,6 +13,35 @@ if { $::env(VIEW) == "lef" } {
   exit
 }
 
+# The constraints of one mode resolved at one corner, read as sign-off reads them: the extraction first, then
+# the SDC, whose port budgets count from the register nearest the mean clock arrival at the loaded corner.
+# write_sdc keeps that register's clock pin as each budget's reference pin. The worst slacks and the slack at
+# every port are kept for the reading of the hand-off copy.
+if { $::env(VIEW) == "sdc" } {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  load_corners final.odb $corner
+  set_wire_models
+  read_spef $::env(RESULTS)/final.spef
+  read_mode $mode
+  write_sdc -no_timestamp -digits 3 $::env(VIEWS)/sce_${mode}_$corner.sdc
+
+  set lines [list [format "%s at %s, final database with its extraction and %s: setup WNS %.4f ps, hold WNS %.4f ps" \
+    $mode $corner [file tail $::env([string toupper SDC_$mode])] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+  set block [ord::get_db_block]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { [[$block findBTerm $name] getSigType] in { POWER GROUND } } {
+      continue
+    }
+    lappend lines [list $name [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  report_to constraints_${mode}_$corner.txt [join $lines "\n"] 0
+  puts [lindex $lines 0]
+  exit
+}
+
 # One corner a session, since with several loaded the view takes the slow corner's clock-to-output. The
 # constraints are read without set_driving_cell, whose delay on the clock port would be counted into every arc.
 set corner $::env(CORNER)
