@@ -92,33 +92,43 @@ The block is timed with a BUFx2_ASAP7_75t_R driving each input and 10 fF on each
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
      - clock
      - budget outside the block
    * - North
+     - M5
      - ld_valid, ld_ready, ld_data[255:0]
      - core_clk
      - 470 ps (NoC router)
    * - East
+     - M4
      - chal_valid, chal_ready, chal_data[127:0], res_valid, res_ready, res_data[127:0], res_round, res_beat, res_final
      - core_clk
      - 376 ps (transcript unit)
    * - South
+     - M5
      - s_axi_* (AXI4-Lite, 32-bit data, 5-bit address), irq
      - cfg_clk
      - 847 ps
    * - South
+     - M5
      - core_clk, cfg_clk, core_rst_n, cfg_rst_n
      -
      - clocks and asynchronous resets
    * - South
+     - M5
      - scan_en, scan_in[7:0], scan_out[7:0]
      - core_clk, and cfg_clk for chain 7
      - half the period in each mode
    * - West
+     -
      - none
      -
      -
+
+The abstract has 258 pins on the North edge, 267 on the East edge and 114 on the South edge, each one shape on its edge.
+VDD and VSS are the block's M9 straps, which the top's grid joins from above.
 
 The transcript unit is meant to sit next to the East edge, and the NoC router is expected further away to the North.
 The block uses signal layers M1 to M7 and its power grid takes M8 and M9, so no signal of the top can be routed across it.
@@ -190,38 +200,71 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop, and the block has eight chains.
-Chains 0 to 6 are on core_clk and chain 7 is on cfg_clk, on scan_in[7:0] and scan_out[7:0].
-In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock.
+Chains 0 to 6 are on core_clk and hold 939 flip-flops each, and chain 7 is on cfg_clk and holds its 47 flip-flops, on scan_in[7:0] and scan_out[7:0].
+In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock, so a load of the longest chain takes 939 cycles (9.39 us).
 In func, scan_en must be held at 0.
-The chains are stitched after placement and stitched again after the clock tree, leaf by leaf, so that neighbours on a chain share their clock buffer or gate. Their order is that of the final netlist, and chain 7 holds every cfg_clk register.
+The chains are stitched after placement and stitched again after the clock tree, leaf by leaf, so that neighbours on a chain share their clock buffer or gate.
+Their order is that of the final netlist, and checks/scan_shift shifts a pattern through every chain of the routed netlist.
+The scan flip-flop of ASAP7 has only an inverted output, so each chain inverts at every stage, and the check allows for it.
 
 
 Views
 -----
 
-The Makefile builds the hand-off views from the final routed database.
+`make handoff` builds the hand-off views from the final routed database into build/flow/handoff/.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
+     - corner and mode
      - use at the top
    * - GDS
-     - layout for the chip's assembly, DRC and LVS
+     - final.gds
+     - all
+     - layout for the chip's assembly, DRC and LVS, with the eight banks as empty cells, since the kit has no layout for fakeram_256x128
    * - LEF
-     - abstract for floorplanning and routing, with pins by edge
+     - sce.lef
+     - all
+     - abstract for floorplanning and routing: pins one shape each on their edge (North and South on M5, East on M4), VDD and VSS on M9, obstructions over the whole block on M1 to M9
    * - Liberty
-     - timing model of the block for the top's timing
+     - sce_slow.lib, sce_typical.lib, sce_fast.lib
+     - SS, TT, FF; func only
+     - timing model of the block's ports, one corner a session
    * - netlist
-     - final Verilog netlist, with scan, for gate-level simulation and LVS
+     - final.v
+     - all
+     - final Verilog netlist, with scan, for gate-level simulation, flat timing and LVS
    * - SPEF
+     - sce_slow.spef, sce_typical.spef, sce_fast.spef
+     - SS, TT, FF
      - parasitics of the block for flat timing
-   * - SDC
-     - the block's constraints, one file for each mode (func and shift)
+   * - SDC, resolved
+     - sce_func_slow.sdc to sce_shift_fast.sdc
+     - each mode at each corner
+     - the block's constraints for flat timing with the netlist and the SPEF of that corner
+   * - SDC, source
+     - sce_func.sdc, sce_shift.sdc
+     - each mode
+     - the files that the flow and sign-off read; they use the sign-off tool's own helper and can be read only where it is installed
 
-The Liberty is a timing abstract, so the top's timing with it leaves out the paths inside the block.
-Flat timing reads the netlist and the SPEF instead.
-The banks have only a typical timing view, so figures that rest on it are estimates.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, and sign-off reads that extraction at every corner.
+
+The port budgets count from the mean clock arrival at the port registers.
+The source constraints find the register nearest that mean when they are read, from the parasitics then loaded.
+The resolved files are therefore written from the final database with its extraction read first, one mode and one corner at a time, and each names that register's clock pin as the reference pin of every input and output delay.
+They must be read with the netlist and the SPEF of their corner, and at the top the reference pins take the block's instance path in front.
+Read that way, each gives the same worst setup and hold slack, and the same slack at every port, as the source file, within 0.1 ps.
+
+The Liberty is written from the func constraints without the driving cell on the clock ports, so the shift mode has no timing view and scan_en has no arc.
+It holds the ports' arcs only, so the top's timing with it leaves out the paths inside the block; flat timing reads the netlist and the SPEF instead.
+Setup and hold arcs stand at 411 and 409 inputs (the two resets have setup only) and clock-to-output arcs at 184 outputs; the 42 ports without an arc are those that flat timing leaves untimed in func (scan_en, the AXI address, data and strobe bits that the registers ignore, and the AXI response outputs, which are constant).
+It lists VDD and VSS as plain input pins.
+Inside the block the banks are timed from their typical-only view at every corner, so timing figures that rest on the banks, and the bank power, are estimates.
+
+`make handoff` reads each view once with the tool that the top uses on it, and fails on any mismatch: the netlist with its SPEF and both source SDCs in OpenROAD with the kit's LEF and Liberty, each resolved SDC on the netlist in a session without the sign-off helper, the LEF in a generated top against the netlist's ports and the pin map, each Liberty in that top against the flat netlist's timed ports, and the GDS in KLayout against the LEF's pins.
+Its report is read_views.txt in the hand-off folder.
 
 
 Figures

@@ -177,6 +177,38 @@ The first run there failed its own check at SS, since its repair session, with t
 The second run swapped two repeaters to RVT, added ten BUFx2_ASAP7_75t_R, and routed the whole block again from its guides in one attempt of 2,585 s (29.8 GB) with no violation and no DRT-1231, after which hold was +4.9, +4.2 and +8.3 ps at SS, FF and TT in func and setup +30.3, +187.1 and +126.0 ps.
 The whole stage took 2,735 s for the change and about 10 minutes for the extractions and the twelve timing sessions.
 
+Slew and capacitance
+--------------------
+
+The third full pass failed sign-off's electrical check on 15 pins over the 320 ps slew limit, and the stage did not look at slew.
+Each mode's timing sessions now also count the pins over their slew or capacitance limit, as report_check_types lists them, and any such pin is a miss.
+On the third pass's databases this count equals sign-off's: 2 pins at SS and 13 at FF on 11_eco.odb, with the same pins and slews to 0.01 ps.
+The repair first swaps the driver of each pin over the limit less ECO_SLEW_MARGIN to a faster flavour, one step a round for two rounds, and keeps a swap only where the net then clears at every corner; repair_design takes what is left, and the tighter limit stays for the timing repair that follows.
+
+The slew of these nets rests on their routes.
+Between 10_route.odb and the route of the whole block from its guides in the third pass's ECO stage, u_fold_0/_0933_/A, on a 38-load net behind a BUFx16f repeater, went from 340.8 to 310.0 ps at FF, while u_fold_3/_1003_/A1, on a 93-load net behind a BUFx10, went from 311 to 322.3 ps.
+Placement's estimate had both nets under 300 ps at every corner.
+The margin is therefore 30 ps (a target of 290 ps), wider than the largest rise seen.
+
+Trial runs on a copy of the third pass's 10_route.odb in build/ecoS, where 7, 14 and 6 pins were over 320 ps at SS, FF and TT:
+
+.. code-block:: text
+
+   margin 10 ps: u_fold_0/_0942_ NAND2x1 RVT to LVT and u_fold_3/place6581 BUFx10 LVT to SLVT kept,
+                 repair_design: 1 BUFx16f_ASAP7_75t_R on 1 net, 0 pins over 310 ps in its estimate
+   margin 30 ps: u_fold_0/_0942_ NAND2x1 RVT to LVT kept (the BUFx10 at SLVT still read 308.5 ps),
+                 repair_design: 2 BUFx16f_ASAP7_75t_R on 2 nets, 0 pins over 290 ps in its estimate
+
+In a trial session with the BUFx10 at SLVT, u_fold_3/_1003_/A1 read 319.6 ps at FF on 11_eco.odb, too close to the limit to keep.
+Both trials were stopped once the route from the guides began, and the stage's run in the third pass's last restart (runs/full_third.rst) is the first to route and extract after a slew repair.
+repair_design estimates the nets that it splits with wire load models (EST-0027), so only the extraction after the route judges them.
+
+The trials also showed that the order in which a session reads its constraints and parasitics matters.
+The constraints measure the mean clock arrival at the port registers as they are read, and set the port budgets from it.
+Read after the constraints, the extraction left SS setup 6.8 ps better than sign-off's on the same database (+30.3 against +23.5 ps); read before them, as sign-off reads it, the stage's timing agrees with sign-off's.
+The ECO, final-report, hold-buffer and view sessions now read the extraction first.
+The stages before routing still read the constraints before they estimate parasitics: on the third pass's 9_grt.odb at FF, the worst hold of the 498 input-fed endpoints read 16.8 ps in that order and 11.2 ps with the placement estimate read first.
+
 Not checked
 -----------
 
