@@ -21,7 +21,7 @@ No scan chain crosses between them, so their relative phase in shift does not ma
 Both clock pins are at the middle of the South edge.
 Inside the block, core_clk meets the two root clock gates right after its pin, and the rest of each tree is the block's own.
 
-The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check on the third full pass (runs/full_third.rst):
+The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check on the third full pass's last run (runs/full_third.rst, commit 94a817a):
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The mean arrival at the block's registers, from each clock pin, was measured by 
      - TT
      - FF
    * - core_clk
-     - 497.9 ps
+     - 497.8 ps
      - 362.7 ps
      - 286.6 ps
    * - cfg_clk
@@ -49,17 +49,17 @@ The crossings between the two clocks tolerate this much skew between the two clo
      - cfg_clk later than core_clk
      - cfg_clk earlier than core_clk
    * - SS
-     - 20.4 ps
-     - 145.9 ps
+     - 18.8 ps
+     - 154.6 ps
    * - TT
-     - 13.7 ps
-     - 94.2 ps
+     - 12.8 ps
+     - 100.1 ps
    * - FF
-     - 9.7 ps
-     - 58.3 ps
+     - 9.0 ps
+     - 62.6 ps
 
 A later cfg_clk eats the hold of the crossings from core_clk and the setup of those from cfg_clk, and an earlier one the reverse.
-Hold inside the block has 4.2 ps to spare at FF and 4.9 ps at SS after the ECO stage (runs/full_third.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
+Hold inside the block has 4.8 ps to spare at FF and 6.1 ps at SS after the ECO stage (runs/full_third.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
 
 
 Resets
@@ -167,7 +167,7 @@ Both clock inputs keep running, and the top need not stop them.
 The target for idle standard-cell power is at most 15% of the full-load figure, both measured at TT with the testbench's activity.
 Full load is round 1's evaluation and fold passes.
 
-The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power on the third full pass), is:
+The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power on the third full pass's last run, commit 94a817a), is:
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +177,21 @@ The idle and full-load power at TT on the testbench's workload, from the routed 
      - banks
      - total
    * - full load
-     - 43.689 mW
+     - 43.692 mW
      - 24.051 mW
-     - 67.741 mW
+     - 67.744 mW
    * - idle
-     - 2.133 mW
+     - 2.134 mW
      - 1.031 mW
-     - 3.164 mW
+     - 3.165 mW
 
 The bank figures rest on the banks' typical-only view, which charges every clock edge and each input toggle and nothing per read or write, so they are estimates.
 The read data of the banks takes its activity from the workload's simulation of the plain-write bank model.
 
 Static IR drop inside the block is at most 2% per rail, with each of the eight banks counted at 3 mW.
+Sign-off's ir check, with ideal supplies on the block's M9 pin shapes, measured 0.90% on VDD (6.27 mV) and 0.40% on VSS (2.78 mV) on the same run.
 That is the block's own share from its M9 grid to the cells.
-The drop of the top's grid up to the block adds to it, so the chip's budget is shared between the two levels.
+The drop of the top's grid up to the block adds to it, so of a 2% budget per rail the top's grid may take at most 1.10% on VDD and 1.60% on VSS at the block's pins.
 
 Simulations of the block at the top must use the plain-write model of fakeram_256x128 (tb/fakeram_256x128.v).
 The kit's model ORs each write into the old word and gives wrong results after the first fold.
@@ -256,6 +257,7 @@ The source constraints find the register nearest that mean when they are read, f
 The resolved files are therefore written from the final database with its extraction read first, one mode and one corner at a time, and each names that register's clock pin as the reference pin of every input and output delay.
 They must be read with the netlist and the SPEF of their corner, and at the top the reference pins take the block's instance path in front.
 Read that way, each gives the same worst setup and hold slack, and the same slack at every port, as the source file, within 0.1 ps.
+In the shift mode, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so flat timing of shift there leaves the registers behind the two root clock gates untimed (hold 18.8 ps at SS, where sign-off, which times them, reads 6.1 ps). Their scan paths are the same in func, where they are timed.
 
 The Liberty is written from the func constraints without the driving cell on the clock ports, so the shift mode has no timing view and scan_en has no arc.
 It holds the ports' arcs only, so the top's timing with it leaves out the paths inside the block; flat timing reads the netlist and the SPEF instead.

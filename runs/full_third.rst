@@ -2,6 +2,7 @@ Third full pass: make signoff from a clean checkout
 ===================================================
 
 This pass rebuilt the block from synthesis with the changes of the closure trials (runs/closure_trials.rst) and the ECO stage (runs/eco_stage.rst), and ran `make signoff SIGNOFF_FLAGS=--record` from a clean checkout.
+Its first recorded run failed sign-off on slew at 15 pins; the ECO stage then gained a slew repair, and the pass ended in SIGNOFF PASS on commit 94a817a.
 
 - The scan chains are stitched again after the clock tree, leaf by leaf, keeping chain 7 on cfg_clk and the core chains at 939 registers.
 - Clock wires are estimated at 18 ohm/um and 0.113 fF/um, fitted to the second pass's extraction, and the repair after global route reads the placement estimate.
@@ -14,12 +15,14 @@ The run
 -------
 
 The clone was made of commit 4731143 with an empty build folder, on eight threads, at 10:22.
-It was restarted twice after detailed routing, each time on the same clone fast-forwarded, while every stage up to detailed route was kept, since each stage is keyed to the content of its inputs and none of the later commits changed them:
+It was restarted four times after detailed routing, each time on the same clone fast-forwarded, while every stage up to detailed route was kept, since each stage is keyed to the content of its inputs and none of the later commits changed them:
 
 - after the detailed route, on commit 4bdb9bb, whose ECO stage sets its bars to sign-off's and takes the flavour swaps' pins before any slack query (the first version crashed in a trial);
-- after the ECO stage had failed its own check at SS, on commit 16f8741 (see below), from which the recorded figures come.
+- after the ECO stage had failed its own check at SS, on commit 16f8741 (see below), whose run ended in SIGNOFF FAIL on slew;
+- on commit 0993285, whose ECO stage repairs slew and capacitance and reads the extraction before the constraints, and whose hand-off reads every view; sign-off then found every pin under the limit and failed only the pending row, which no longer named a miss;
+- on commit 94a817a, which removes that row, from which the recorded figures come (make signoff again, with every stage up to the views kept).
 
-So the build is the one that a clean checkout of 16f8741 gives.
+So the build is the one that a clean checkout of 94a817a gives.
 
 Back end
 --------
@@ -78,6 +81,27 @@ Slack in ps in func, from the flow's own reports: the placement estimate at the 
      - +187.1
      - +4.2
      - 67,443 cells, 9,859 um2; TT setup +126.0, hold +8.3; shift hold +20.4, +9.7, +13.7
+   * - ECO on 0993285, before the change
+     - 357 s
+     - +22.7
+     - +0.6
+     - +198.6
+     - -1.6
+     - read as sign-off reads it (extraction before the constraints); 7, 14 and 6 pins over the slew limit at SS, FF and TT
+   * - ECO on 0993285, after the change
+     - 3,362 s
+     - +23.8
+     - +6.1
+     - +199.6
+     - +4.8
+     - 1 NAND2x1 to LVT, 1 repeater to RVT, 2 BUFx16f_ASAP7_75t_R and 11 BUFx2_ASAP7_75t_R added, whole block routed again in 3,122 s with 0 violations; 0 pins over the slew limit
+   * - final on 0993285, extracted
+     - 288 s
+     - +23.8
+     - +6.1
+     - +199.6
+     - +4.8
+     - 67,446 cells, 9,859.7 um2; TT setup +140.7, hold +9.7; shift hold +18.8, +9.0, +12.8 (registers behind the root clock gates untimed, see below)
 
 ECO stage
 ---------
@@ -115,6 +139,47 @@ Commit 16f8741 puts the difference on the endpoint's clock pin as extra hold unc
    every mode and corner meets the targets
 
 The FF miss (u_fold_3/low_second[124]$_DFFE_PP_/SI, shifted straight from its neighbour's QN) had no cell to slow with 30 ps of setup to spare, so it took the buffers, and with them the route of the whole block.
+
+Slew repair
+-----------
+
+The run on 16f8741 failed sign-off's electrical check on 15 pins over the 320 ps slew limit (see Sign-off below), which the ECO stage did not look at.
+Commit 0993285 adds the slew and capacitance repair to the stage (runs/eco_stage.rst) and has the stage read the extraction before the constraints, as sign-off does.
+Its run on this pass's routed database, from reports/11_eco.txt:
+
+.. code-block:: text
+
+   endpoints with their hold as their own corner reads it: 0
+   missing a target before the change: func slow, func fast, func typical, shift slow, shift fast, shift typical
+   cells swapped to a faster flavour for slew or capacitance: 1
+   {swapped u_fold_0/_0942_ NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_L}
+   pins over 290 ps of slew after the swaps: 51, over their capacitance limit: 0; repair_design runs
+   pins over the slew or capacitance target after the repair: 0 slew, 0 capacitance
+   cells swapped to a slower flavour for hold: 1
+   {swapped wire7875 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_R}
+   cells added: BUFx16f_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 11
+   wires removed from 68184 nets, routed again from their guides
+   11_eco_route_1: 3121.87 s, 29630696 kB
+   detailed route attempts: 1
+   router violations: 0
+
+   mode   corner    setup_before   setup_after  hold_before   hold_after short_b short_a  slew_b  slew_a  cap_b  cap_a
+   func   slow              22.7          23.8          0.6          6.1       0       0       7       0      0      0
+   func   fast             198.6         199.6         -1.6          4.8       1       0      14       0      0      0
+   func   typical          139.7         140.7          2.3          9.7       0       0       6       0      0      0
+   shift  slow             893.0         893.0         19.2         18.8       0       0       7       0      0      0
+   shift  fast             915.1         915.1          9.1          9.0       0       0      14       0      0      0
+   shift  typical          907.7         907.7         13.0         12.8       0       0       6       0      0      0
+   every mode and corner meets the targets
+
+The two BUFx16f repeaters split the 38-load net behind u_fold_0/wire7229 and the 93-load net behind u_fold_3/place6581; the NAND2x1 at LVT drives its 19 fF alone.
+The worst slew after the change, by sign-off, is 282.6 ps at SS, 276.3 ps at TT and 289.1 ps at FF (u_acc/_5430_/A2 at FF), against 332.2 and 322.3 ps before.
+With the extraction read first, the SS scan input that the earlier runs read at -3.3 ps reads +0.6 ps, so no endpoint needs its own corner's correction, and the stage's figures now equal sign-off's (SS setup +23.8 against 23.826 ps, FF hold +4.8 against 4.798 ps).
+The route took 3,122 s against 2,585 s in the run on 16f8741, since a CI run and two view sessions shared the machine during it.
+
+The flow's own shift timing reads hold 18.8, 9.0 and 12.8 ps, where sign-off reads 6.1, 4.8 and 9.7 ps on the same database.
+With scan_en held at 1, OpenSTA passes no clock edge through a clock gate whose test enable is 1, so the flow's shift sessions leave the registers behind the two root clock gates untimed, and sign-off times them.
+Their scan-input paths are the same in func, where the flow times and repairs them with scan_en free.
 
 Estimate against extraction
 ---------------------------
@@ -242,8 +307,46 @@ The crossings tolerate cfg_clk's pin up to 20.4, 13.7 and 9.7 ps later than core
 Sign-off
 --------
 
-The verdict of the recorded run was SIGNOFF FAIL: 27 checks passed, electrical failed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote 18 figures to runs/signoff.csv).
-The sign-off command took 1,380 s (`signoff run signoff/sce.toml --record -j 8`, inside `make signoff`).
+The verdict of the last recorded run, on commit 94a817a, was SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote 18 figures to runs/signoff.csv).
+The sign-off command took 1,437 s (`signoff run signoff/sce.toml --record -j 8`, inside `make signoff`).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 442 s
+   slew/func/SS : 0 pins over; worst u_extrap_0/_1835_/A 0.2826 ns (at most 0.32)
+   slew/func/TT : 0 pins over; worst u_acc/_5430_/A2 0.2763 ns (at most 0.32)
+   slew/func/FF : 0 pins over; worst u_acc/_5430_/A2 0.2891 ns (at most 0.32)
+   capacitance/func/FF : 0 pins over; worst u_seq/_1585_/Y 6.506 fF (at most 23.04)
+   PASS  slack        36 of 36 items passed, 443 s
+   setup/func/SS : 0.023826 ns (at least 0), ld_valid to u_seq/round[1]$_SDFFE_PP0P_/D
+   hold/func/SS : 0.006065 ns (at least 0), u_seq/cycles[31]$_SDFFE_PP0P_/QN to u_extrap_3/high_register[10]$_DFFE_PP_/SI
+   setup/func/TT : 0.1407 ns (at least 0), ld_valid to u_seq/evaluate_step[5]$_SDFFE_PP0P_/D
+   hold/func/TT : 0.009655 ns (at least 0), u_tree/b_right[79]$_DFF_P_/QN to u_fold_3/low_second[92]$_DFFE_PP_/SI
+   setup/func/FF : 0.19956 ns (at least 0), ld_valid to u_seq/evaluate_step[5]$_SDFFE_PP0P_/D
+   hold/func/FF : 0.004798 ns (at least 0), ld_data[71] to u_loader/low_data[71]$_DFFE_PP_/D
+   setup/shift/SS : 0.89298 ns (at least 0), core_rst_n to u_sync_core/first_stage$_DFF_P_/D
+   hold/shift/SS, TT, FF : as in func (the same paths)
+   PASS  clocks       16 of 16 items passed, 1000 s
+   port_skew/func/FF/core_clk : 0.036309 ns (at most 0.04705), u_loader/high_data[0]$_DFFE_PP_/CLK at 0.3229, mean 0.2866; 0 of 587 port registers over
+   slew/func/TT : 31.666 ps (at most 60), u_tree/a_right[55]$_DFF_P_/CLK; 0 of 6620 pins over
+   PASS  ir           2 of 2 items passed, 1330 s
+   drop/VDD : 0.89514 % (at most 2), 6.27 mV at u_bank_low_3/clock_delay_377319 (192.348, 86.13)
+   drop/VSS : 0.39743 % (at most 2), 2.78 mV at u_bank_low_1/clock_delay_327314 (19.332, 85.86)
+   PASS  drc          3 of 3 items passed, 1331 s
+   note: the deck ran on 97 of the die's 484 windows; --seed draws others
+   note: 53749 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1299 s
+   note: survivor 99 (control): rtl/sce_seq.v:79: 'fold_step <= fold_span + 10'd3' stuck at 1, in the logic of u_seq.fold_shift_next
+   SIGNOFF PASS sce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run before it, on 0993285, had every pin under the limit too, and failed electrical only on the pending row, which no longer named a miss:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 397 s
+   fail pending/slew/*: nothing fails under the pending row sce:electrical:slew/*: remove the row
+
+The run on 16f8741 had failed electrical on slew:
 
 .. code-block:: text
 
@@ -251,38 +354,15 @@ The sign-off command took 1,380 s (`signoff run signoff/sce.toml --record -j 8`,
    fail slew/func/SS: 2 pins over; worst u_fold_0/_0943_/B 0.3322 ns (at most 0.32), u_fold_0/_1292_/B 0.3321 ns (at most 0.32)
    fail slew/func/FF: 13 pins over; worst u_fold_3/_1003_/A1 0.3223 ns (at most 0.32), u_fold_3/_1041_/A1 0.3222 ns (at most 0.32)
    fail slew/shift/SS and slew/shift/FF: the same pins
-   PASS  slack        36 of 36 items passed, 555 s
-   setup/func/SS : 0.023541 ns (at least 0), ld_valid to u_seq/round[1]$_SDFFE_PP0P_/D
-   hold/func/SS : 0.00495 ns (at least 0), u_seq/cycles[31]$_SDFFE_PP0P_/QN to u_extrap_3/high_register[10]$_DFFE_PP_/SI
-   setup/func/TT : 0.14088 ns (at least 0), ld_valid to u_seq/evaluate_step[5]$_SDFFE_PP0P_/D
-   hold/func/TT : 0.008302 ns (at least 0), u_tree/b_right[79]$_DFF_P_/QN to u_fold_3/low_second[92]$_DFFE_PP_/SI
-   setup/func/FF : 0.19963 ns (at least 0), ld_valid to u_seq/evaluate_step[5]$_SDFFE_PP0P_/D
-   hold/func/FF : 0.004238 ns (at least 0), u_tree/b_right[79]$_DFF_P_/QN to u_fold_3/low_second[92]$_DFFE_PP_/SI
-   setup/shift/SS : 0.89299 ns (at least 0), core_rst_n to u_sync_core/first_stage$_DFF_P_/D
-   hold/shift/SS, TT, FF : as in func (the same paths)
-   PASS  clocks       16 of 16 items passed
-   port_skew/func/FF/core_clk : 0.03534 ns (at most 0.04705), u_loader/high_data[0]$_DFFE_PP_/CLK at 0.3219, mean 0.2866; 0 of 587 port registers over
-   slew/func/TT : 31.731 ps (at most 60), u_tree/a_right[55]$_DFF_P_/CLK; 0 of 6620 pins over
-   PASS  ir           2 of 2 items passed
-   PASS  drc          3 of 3 items passed, 1329 s
-   note: the deck ran on 97 of the die's 484 windows; --seed draws others
-   note: 53595 markers lie in 18 rules that stock blocks break too, and are not judged
-   PASS  lvs          7 of 7 items passed
-   PASS  power        4 of 4 items passed
-   PASS  mutants      2 of 2 items passed
-   note: survivor 99 (control): rtl/sce_seq.v:79: 'fold_step <= fold_span + 10'd3' stuck at 1, in the logic of u_seq.fold_shift_next
    SIGNOFF FAIL sce (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The failing pins lie on two nets of the folds.
-u_fold_0/_0687_ is driven by a NAND2x1_ASAP7_75t_R over 19.1 fF of wire to two loads (332 ps at SS), and u_fold_3/net6579 by a BUFx10_ASAP7_75t_L to 92 loads, 75 to 94 fF in all (322 ps at FF).
-The repair of the tree and global-route stages read both under the limit on the placement estimate, and the ECO stage, which times the extraction, mends setup and hold but not slew.
-A slew repair from the extraction in the ECO stage, first by a faster flavour of the driver, which keeps the wires, is the next change; the miss stands in signoff/pending until then.
-The flow's own timing at SS read setup +30.3 ps, sign-off +23.5 ps, both on a path from ld_valid, whose budget counts from the reference register that the constraints pick.
+Those pins lay on two nets of the folds: u_fold_0/_0687_, driven by a NAND2x1_ASAP7_75t_R over 19.1 fF of wire to two loads (332 ps at SS), and u_fold_3/net6579, driven by a BUFx10_ASAP7_75t_L to 92 loads, 75 to 94 fF in all (322 ps at FF).
+The repair of the tree and global-route stages read both under the limit on the placement estimate (none over 300 ps at any corner), and the ECO stage then mended setup and hold but not slew.
 
 Own checks
 ----------
 
-`make signoff` then ran the project's own scripts on the final database and netlist; each passed:
+`make signoff` on 94a817a then ran the project's own scripts on the final database and netlist; each passed, and make exited 0:
 
 .. code-block:: text
 
@@ -290,88 +370,111 @@ Own checks
    XPROP PASS
    LATENCY PASS max 7
    POWER full banks: 1024 of 1024 outputs with activity from the dump, 1024 of 1024 inputs on their nets with activity
-   POWER full hold buffers: 2825 cells, 1.059 mW
-   POWER full: 67.741 mW in all, banks 24.051 mW, standard cells 43.689 mW (sequential 9.286, combinational 28.527, clock 5.877, leakage 0.054)
-   POWER idle hold buffers: 2825 cells, 1.026 mW
-   POWER idle: 3.164 mW in all, banks 1.031 mW, standard cells 2.133 mW (sequential 0.310, combinational 1.221, clock 0.602, leakage 0.076)
-   POWER PASS idle 2.133 mW, full load 43.689 mW, ratio 4.88%
-   SLVT counts SLVT 192 LVT 29005 RVT 38246 of 67443 standard cells
+   POWER full hold buffers: 2826 cells, 1.060 mW
+   POWER full: 67.744 mW in all, banks 24.051 mW, standard cells 43.692 mW (sequential 9.287, combinational 28.525, clock 5.880, leakage 0.054)
+   POWER idle hold buffers: 2826 cells, 1.026 mW
+   POWER idle: 3.165 mW in all, banks 1.031 mW, standard cells 2.134 mW (sequential 0.310, combinational 1.221, clock 0.603, leakage 0.076)
+   POWER PASS idle 2.134 mW, full load 43.692 mW, ratio 4.88%
+   SLVT counts SLVT 192 LVT 29007 RVT 38247 of 67446 standard cells
    SLVT PASS share 0.28%
    check_placed: all 8 checks passed on build/flow/results/final.odb
 
-The last restart of `make signoff` took 1 h 55 min, from the ECO stage to the end; the make exited non-zero only for the sign-off verdict.
+The hand-off step read every view on the same build (build/flow/handoff/read_views.txt): 74 checks passed and none failed, among them
+
+.. code-block:: text
+
+   sce_slow.spef, sce_fast.spef, sce_typical.spef, read by OpenROAD on the netlist
+     pass  the three files hold the same extraction
+   sce_func_slow.sdc, read by OpenROAD on the netlist and its parasitics at slow
+     pass  setup and hold WNS within 0.1 ps of the final database's with the source SDC (23.83 and 6.06 ps)
+   sce_func_fast.sdc, read by OpenROAD on the netlist and its parasitics at fast
+     pass  setup and hold WNS within 0.1 ps of the final database's with the source SDC (199.56 and 4.80 ps)
+   sce.lef, read by OpenROAD 26Q2 with the kit's technology and cell LEFs
+     pass  size equals the specification's die, 211.68 um square
+     pass  every signal pin is one shape on the edge and layer of the pin map
+
+That run of `make signoff` took 49 min, from the views to the end, with every stage up to the final database kept.
 
 Second pass against third
 -------------------------
+
+The third pass's figures are those of its last run, on 94a817a; where the run on 16f8741 differed, its figure follows in brackets.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - second pass (65b69fc)
-     - third pass (16f8741)
+     - third pass (94a817a)
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL (electrical: slew on 15 pins)
+     - SIGNOFF PASS (16f8741: SIGNOFF FAIL, electrical: slew on 15 pins)
    * - synthesized and placed cells
      - 59,895 and 73,950
-     - 59,895 and 67,443
+     - 59,895 and 67,446 (67,443)
    * - hold buffers
-     - 9,796
-     - 2,825
+     - 9,796 (714.1 um2)
+     - 2,826 (206.0 um2) (2,825)
    * - cell area
      - 10,280 um2
-     - 9,859 um2
+     - 9,860 um2 (9,859)
    * - utilization, routed
      - 50.4%
      - 49.5%
    * - func setup, SS, TT, FF
      - +38.6, +156.4, +208.9 ps
-     - +23.5, +140.9, +199.6 ps
+     - +23.8, +140.7, +199.6 ps (+23.5, +140.9, +199.6)
    * - func hold, SS, TT, FF
      - +3.7, +3.0, +3.0 ps
-     - +5.0, +8.3, +4.2 ps
+     - +6.1, +9.7, +4.8 ps (+5.0, +8.3, +4.2)
    * - shift setup, SS, TT, FF
      - +891.4, +906.6, +914.3 ps
-     - +893.0, +907.8, +915.1 ps
+     - +893.0, +907.7, +915.1 ps
    * - shift hold, SS, TT, FF
      - as func
      - as func
+   * - worst signal slew, SS, TT, FF
+     - not recorded
+     - 282.6, 276.3, 289.1 ps (332.2, 308.5, 322.3)
    * - port skew of core_clk at SS, TT, FF
      - 44.0, 31.8, 29.4 ps
-     - 31.6, 33.8, 35.3 ps
+     - 32.6, 34.8, 36.3 ps (31.6, 33.8, 35.3)
    * - cfg_clk minus core_clk arrival, SS, TT, FF
      - +47.6, +35.8, +24.7 ps
      - -0.4, +3.6, +2.1 ps
    * - idle and full-load standard-cell power at TT
      - 2.296 and 45.531 mW (5.04%; 5.05% before the bank activity)
-     - 2.133 and 43.689 mW (4.88%)
+     - 2.134 and 43.692 mW (4.88%) (2.133 and 43.689)
+   * - bank power, idle and full load
+     - 1.031 and 24.060 mW
+     - 1.031 and 24.051 mW
    * - power on the workload (sign-off)
      - 75.3 mW
      - 74.1 mW
    * - DRC
      - 0 on 97 of 484 windows
-     - 0 on 97 of 484 windows
+     - 0 on 97 of 484 windows in sign-off's draw; further draws below
    * - IR drop
      - 0.93% VDD, 0.43% VSS
-     - 0.89% VDD, 0.40% VSS
+     - 0.90% VDD, 0.40% VSS (0.89%, 0.40%)
    * - wire and vias
      - 647,454 um, 716,825
-     - 637,792 um, 682,788
+     - 637,834 um, 682,239 (637,792 um, 682,788)
    * - run time
      - 2 h 22 min
-     - 68 min to detailed route, 56 min of ECO (after a first ECO run of 55 min that failed its check), 45 min to the end
+     - 68 min to detailed route; ECO 56 min on 16f8741 (after a first ECO run of 55 min that failed its check) and 64 min on 0993285; final stage to the end 45 min on 16f8741 and 55 min on 94a817a, with the views' reading
 
 Weak points
 -----------
 
-- Slew misses on 15 pins (above), pending.
-- Hold is thin on a few scan inputs (+4.2 ps at FF), left there by the ECO stage's margin of 5 ps.
-- 2,550 hold buffers sit on the data inputs that the input ports feed, since those ports' minimum input delay is 0 ps at the mean clock arrival; a hold budget for them at the top would remove most.
-- A change that flavour swaps alone cannot make routes the whole block again from its guides (43 min here).
-- The ECO stage's repair session loads the three corners together and corrects only the endpoints that a corner's own session found short; a path that is not short alone but that the repair makes short in that view is not corrected.
-- Port skew of core_clk is 35.3 of 47.05 ps at FF, at the loader's port registers.
-- The setup margin at SS fell from +38.6 to +23.5 ps (sign-off), on a port path from ld_valid.
-- The DRC deck judges a sample of windows: one draw of 97 of 484 was run on this pass.
+- Hold is thin on a few paths: +4.8 ps at FF on ld_data[71] into the loader, +6.1 ps at SS on a scan input; the ECO stage's hold margin is 5 ps.
+- 2,550 hold buffers sit on the data inputs that the input ports feed (2,522 on core_clk, 28 on cfg_clk), since those ports' minimum input delay is 0 ps at the mean clock arrival; a hold budget for them at the top would remove most.
+- The stages before routing read the constraints before they estimate parasitics, so their port budgets rest on clock arrivals measured without wires; on 9_grt.odb at FF the worst hold of the 498 input-fed endpoints read 16.8 ps in that order and 11.2 ps with the placement estimate read first. The ECO stage reads the extraction first and mends what that leaves.
+- A change that flavour swaps alone cannot make routes the whole block again from its guides (43 to 52 min here), and that route moves the slew of long nets by -31 to +11 ps at FF; the slew repair's 30 ps margin rests on the two runs seen.
+- repair_design in the ECO stage times the nets that it splits with wire load models (EST-0027), so only the extraction after the route judges them.
+- The ECO stage's repair session loads the three corners together; on this pass no endpoint needed its own corner's correction once the extraction was read first, but a path that is not short alone and that the repair makes short in that view is not corrected.
+- The flow's own shift timing leaves the registers behind the root clock gates untimed, since OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 (the register u_extrap_3/high_register[10] has no path in the flow's shift session); sign-off times them, and their scan paths are repaired in func.
+- Port skew of core_clk is 36.3 of 47.05 ps at FF, at the loader's port registers.
+- The setup margin at SS fell from +38.6 to +23.8 ps (sign-off), on a port path from ld_valid.
+- The DRC deck judges a sample of windows in each draw; the share covered is given below.
 - Bank timing and power rest on the typical-only bank view.
-

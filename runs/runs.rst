@@ -107,3 +107,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows), router 0; electrical fails on slew at 15 pins
      - 9,859 cells, 11,236 banks
      - full_third.rst
+   * - third full pass, last run: slew repair in the ECO stage
+     - 94a817a (ECO on 0993285)
+     - GDS, ECO, whole sign-off, own checks
+     - +23.8 (FF +199.6)
+     - 0
+     - +6.1 (TT +9.7, FF +4.8)
+     - 0
+     - 0 (97 of 484 windows in sign-off's draw), router 0; SIGNOFF PASS
+     - 9,860 cells, 11,236 banks
+     - full_third.rst
