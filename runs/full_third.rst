@@ -395,6 +395,28 @@ The hand-off step read every view on the same build (build/flow/handoff/read_vie
 
 That run of `make signoff` took 49 min, from the views to the end, with every stage up to the final database kept.
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC judges 97 of the die's 484 windows in each draw.
+Six further draws ran on the same build after the sign-off run, two at a time, each as `signoff run signoff/sce.toml -j 7 --only drc --seed N --out build/signoff/drc_seed_N` for N from 1 to 6, and all passed (743 to 792 s each).
+flow/drc_windows.py then placed every judged window on the die's grid from the window layouts that each draw leaves:
+
+.. code-block:: text
+
+   build/signoff/sce/drc: 97 windows, 97 distinct, 97 new, 97 of 484 covered
+   build/signoff/drc_seed_1/drc: 97 windows, 97 distinct, 59 new, 156 of 484 covered
+   build/signoff/drc_seed_2/drc: 97 windows, 97 distinct, 37 new, 193 of 484 covered
+   build/signoff/drc_seed_3/drc: 97 windows, 97 distinct, 16 new, 209 of 484 covered
+   build/signoff/drc_seed_4/drc: 97 windows, 97 distinct, 20 new, 229 of 484 covered
+   build/signoff/drc_seed_5/drc: 97 windows, 97 distinct, 17 new, 246 of 484 covered
+   build/signoff/drc_seed_6/drc: 97 windows, 97 distinct, 13 new, 259 of 484 covered
+   covered 259 of 484 windows (53.5%)
+
+The seven draws judged 259 of the 484 windows (53.5%) with no violation.
+Each draw after the second added fewer new windows (16 to 20, then 13), so the draws do not pick windows evenly, and covering the die this way would take many more draws; why the tool favours some windows was not traced.
+Two more draws (seeds 7 and 8) were stopped unfinished to leave the machine to CI.
+
 Second pass against third
 -------------------------
 
@@ -453,7 +475,7 @@ The third pass's figures are those of its last run, on 94a817a; where the run on
      - 74.1 mW
    * - DRC
      - 0 on 97 of 484 windows
-     - 0 on 97 of 484 windows in sign-off's draw; further draws below
+     - 0 on 97 of 484 windows in sign-off's draw; 0 on 259 of 484 (53.5%) over seven draws
    * - IR drop
      - 0.93% VDD, 0.43% VSS
      - 0.90% VDD, 0.40% VSS (0.89%, 0.40%)
@@ -476,5 +498,5 @@ Weak points
 - The flow's own shift timing leaves the registers behind the root clock gates untimed, since OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 (the register u_extrap_3/high_register[10] has no path in the flow's shift session); sign-off times them, and their scan paths are repaired in func.
 - Port skew of core_clk is 36.3 of 47.05 ps at FF, at the loader's port registers.
 - The setup margin at SS fell from +38.6 to +23.8 ps (sign-off), on a port path from ld_valid.
-- The DRC deck judges a sample of windows in each draw; the share covered is given below.
+- The DRC deck judges a sample of windows in each draw; seven draws covered 259 of 484 windows (53.5%), with fewer new windows in each later draw.
 - Bank timing and power rest on the typical-only bank view.

@@ -114,6 +114,6 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0
      - +6.1 (TT +9.7, FF +4.8)
      - 0
-     - 0 (97 of 484 windows in sign-off's draw), router 0; SIGNOFF PASS
+     - 0 (97 of 484 windows in sign-off's draw, 259 of 484 over seven draws), router 0; SIGNOFF PASS
      - 9,860 cells, 11,236 banks
      - full_third.rst

@@ -30,7 +30,7 @@ This is a single flat level, so there is no flat timing across a hierarchy to ch
 | setup, routed, shift | no violation | +893.0, +907.7, +915.1 ps | runs/full_third.rst |
 | hold, routed, func | no violation at SS, TT, FF | +6.1, +9.7, +4.8 ps, TNS 0 | runs/full_third.rst |
 | hold, routed, shift | no violation at SS, TT, FF | +6.1, +9.7, +4.8 ps (the same paths as func), TNS 0 | runs/full_third.rst |
-| router and DRC | none | 0 router, 0 DRC on 97 of 484 windows in sign-off's draw | runs/full_third.rst |
+| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw, and on 259 of 484 (53.5%) over it and six seeded draws | runs/full_third.rst |
 | LVS | clean | pass (metal traced to every pin, banks as black boxes) | runs/full_third.rst |
 | signal slew | at most 320 ps (Liberty) | 282.6, 276.3, 289.1 ps at SS, TT, FF | sign-off electrical |
 | clock-pin slew at TT | at most 60 ps | 31.7 ps | runs/full_third.rst |
@@ -60,7 +60,7 @@ the stages before routing read the constraints before they estimate parasitics, 
 a change that the ECO stage cannot make by flavour swaps alone routes the whole block again from its guides (3,122 s in the last run), since routes that kept the untouched wires stopped on DRT-1231, and that route moves the slew of long nets by up to 31 ps, which the repair's 30 ps margin covers only as far as the runs seen;
 the flow's own shift timing leaves the registers behind the root clock gates untimed (OpenSTA passes no edge through a clock gate whose test enable is 1), where sign-off times them;
 port skew of core_clk is 36.3 of 47.05 ps at FF, at the loader's port registers;
-the DRC deck judges a sample of windows (97 of 484 in sign-off's draw; the further seeded draws are in runs/full_third.rst);
+the DRC deck judges a sample of windows: sign-off's draw and six seeded draws together judged 259 of the 484 windows (53.5%), each later draw adding fewer new ones;
 timing and power at the banks rest on their typical-only view, which sign-off derates and notes as an estimate.
 The clock-path slew is not limited by the SDC, so no own clock-slew check applies; sign-off's clocks check holds the clock pins to 60 ps at TT.
 The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the older one in /usr/bin; they were run only with the Verilator 5.046 on PATH, not with the older one in /usr/bin.
