@@ -68,6 +68,7 @@ def die_side(path):
 
 def main():
     covered = {}
+    drawn = {}
     windows = None
     for folder in sys.argv[1:]:
         judged, total = draw_facts(folder)
@@ -85,9 +86,14 @@ def main():
         new = len(set(places) - set(covered))
         for place in places:
             covered.setdefault(place, folder)
+            drawn[place] = drawn.get(place, 0) + 1
         print(f"{folder}: {len(places)} windows, {len(set(places))} distinct, {new} new, {len(covered)} of {windows} covered")
     if windows is None:
         raise SystemExit("no draw given")
+    # the die's grid, North row first: how many draws judged each window (. for none, 9 for nine or more)
+    print("draws per window, North at the top, West on the left:")
+    for row in reversed(range(side)):
+        print("  " + "".join(str(min(9, drawn[(column, row)])) if (column, row) in drawn else "." for column in range(side)))
     print(f"covered {len(covered)} of {windows} windows ({100.0 * len(covered) / windows:.1f}%)")
 
 
