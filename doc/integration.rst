@@ -21,7 +21,7 @@ No scan chain crosses between them, so their relative phase in shift does not ma
 Both clock pins are at the middle of the South edge.
 Inside the block, core_clk meets the two root clock gates right after its pin, and the rest of each tree is the block's own.
 
-The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check on the third full pass's last run (runs/full_third.rst, commit 94a817a):
+The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check in the release run of release 1.0 (runs/release_1_0.rst, commit b6da4d9), whose figures equal those of the third full pass's last run:
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ The crossings between the two clocks tolerate this much skew between the two clo
      - 62.6 ps
 
 A later cfg_clk eats the hold of the crossings from core_clk and the setup of those from cfg_clk, and an earlier one the reverse.
-Hold inside the block has 4.8 ps to spare at FF and 6.1 ps at SS after the ECO stage (runs/full_third.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
+Hold inside the block has 4.8 ps to spare at FF and 6.1 ps at SS after the ECO stage (release run, runs/release_1_0.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
 
 
 Resets
@@ -167,7 +167,7 @@ Both clock inputs keep running, and the top need not stop them.
 The target for idle standard-cell power is at most 15% of the full-load figure, both measured at TT with the testbench's activity.
 Full load is round 1's evaluation and fold passes.
 
-The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power on the third full pass's last run, commit 94a817a), is:
+The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power in the release run of release 1.0, commit b6da4d9), is:
 
 .. list-table::
    :header-rows: 1

@@ -117,3 +117,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows in sign-off's draw, 259 of 484 over seven draws), router 0; SIGNOFF PASS
      - 9,860 cells, 11,236 banks
      - full_third.rst
+   * - release 1.0, make signoff from a clean checkout, then signoff run --release
+     - b6da4d9
+     - GDS, ECO, views, whole sign-off twice, own checks
+     - +23.8 (FF +199.6)
+     - 0
+     - +6.1 (TT +9.7, FF +4.8)
+     - 0
+     - 0 (97 of 484 windows in sign-off's draw, 349 of 484 (72.1%) over 25 draws of the same layout), router 0; SIGNOFF PASS, record passed; --release SIGNOFF PASS
+     - 9,860 cells, 11,236 banks
+     - release_1_0.rst

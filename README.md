@@ -6,44 +6,44 @@ The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps at SS) with about 60,0
 
 <img src="doc/images/sce_routed.png" width="320" alt="routed block: banks in the four corners, the multipliers in the band between them">
 
-The routed block of the third full pass's last run (runs/full_third.rst, commit 94a817a).
+The routed block of release 1.0 (runs/release_1_0.rst, commit b6da4d9); the release run drew the same picture, byte for byte, as the third full pass's last run.
 Each factor's two banks stand in one corner and face each other across a 10 um channel that holds the factor's read registers, extrapolator and fold.
 The placed block with its units coloured is doc/images/sce_placed.png (runs/place_trial.rst).
 
 ## Status
 
-The block is signed off: `make signoff SIGNOFF_FLAGS=--record` on commit 94a817a ended in SIGNOFF PASS (28 checks passed, 6 with nothing to judge), with every own check passing, and CI passed on that commit.
-The run is the third full pass, from a clean checkout of 4731143 with an empty build folder, restarted after detailed routing on the same clone fast-forwarded to 4bdb9bb, 16f8741, 0993285 and 94a817a; none of those commits changed a stage up to detailed route, which are keyed to the content of their inputs, so the build is the one that a clean checkout of 94a817a gives.
-Its run on 16f8741 failed sign-off's electrical check on slew at 15 pins; the ECO stage now repairs slew from the extraction, and that fixed them (runs/full_third.rst).
-The figures below come from the run on 94a817a unless the row names another; runs/full_third.rst is its record and runs/signoff.csv holds the recorded figures.
+Release 1.0 is commit b6da4d9.
+`make signoff` on a clean checkout of it, with an empty build folder, ended in SIGNOFF PASS (29 checks passed, among them the record check against runs/signoff.csv; 5 with nothing to judge), with every own check passing and make exiting 0, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS as well, with nothing open.
+Its record is runs/release_1_0.rst, and the figures below come from that run.
+The release run rebuilt the design of the third full pass's last run (commit 94a817a, runs/full_third.rst): the same synthesized netlist, every stage report the same but for run times, and a GDS that KLayout's strmcmp finds equal, so the figures equal that pass's.
+The commits after b6da4d9 add the release record and a window map in flow/drc_windows.py, and change no stage.
 The RTL is that of commit 89af292 with the bank assertion moved into sce at 03e55dc, which synthesis removes, and the outline (211.68 um square) is a locked limit.
-Release 1.0 (one clean `make signoff` of the release commit and `signoff run --release` on the same build) has not been run.
 This is a single flat level, so there is no flat timing across a hierarchy to check.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute cycles per shard | at most 3,220 | 3,179 | sign-off bench, `+test=workload` |
-| read-to-accumulate latency | at most 8 cycles | 7 on all 511 pairs | checks/latency |
-| cells | about 50,000 planned, 100,000 ceiling | 59,895 synthesized, 67,446 placed and routed | runs/full_third.rst |
-| outline | square at 46% starting utilization | 211.68 um die, 45.90% at floorplan, 49.5% routed (sign-off) | runs/full_third.rst |
-| setup, routed, func | no violation at SS, TT, FF | +23.8, +140.7, +199.6 ps, TNS 0 | runs/full_third.rst |
-| setup, routed, shift | no violation | +893.0, +907.7, +915.1 ps | runs/full_third.rst |
-| hold, routed, func | no violation at SS, TT, FF | +6.1, +9.7, +4.8 ps, TNS 0 | runs/full_third.rst |
-| hold, routed, shift | no violation at SS, TT, FF | +6.1, +9.7, +4.8 ps (the same paths as func), TNS 0 | runs/full_third.rst |
-| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw, and on 259 of 484 (53.5%) over it and six seeded draws | runs/full_third.rst |
-| LVS | clean | pass (metal traced to every pin, banks as black boxes) | runs/full_third.rst |
-| signal slew | at most 320 ps (Liberty) | 282.6, 276.3, 289.1 ps at SS, TT, FF | sign-off electrical |
-| clock-pin slew at TT | at most 60 ps | 31.7 ps | runs/full_third.rst |
-| port skew | at most 5% of the period (47.05 ps for core_clk, 94.1 ps for cfg_clk) | core_clk 32.6, 34.8, 36.3 ps at SS, TT, FF; cfg_clk 6.4 ps at SS | runs/full_third.rst |
-| idle power ratio at TT | at most 15% | 4.88% (2.13 mW idle, 43.7 mW full load, standard cells; banks 1.03 and 24.05 mW) | checks/power on the routed netlist with SPEF |
-| SLVT share | at most 25% | 0.28% (192 of 67,446 cells) | checks/slvt_share.tcl on the final database |
-| static IR drop | at most 2% per rail | 0.90% on VDD, 0.40% on VSS (6.3 and 2.8 mV) | sign-off ir |
-| power on the workload at TT | none | 74.1 mW, banks included | sign-off power |
-| scan chains | every flip-flop shifts | 8 chains (7 of 939, 1 of 47) pass | checks/scan_shift on the routed netlist |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the 20th proved equivalent) | sign-off mutants |
-| coverage | 90% of lines and branches | 100% | sign-off coverage |
+| compute cycles per shard | at most 3,220 | 3,179 | release run, sign-off bench `+test=workload` |
+| read-to-accumulate latency | at most 8 cycles | 7 on all 511 pairs | release run, checks/latency |
+| cells | about 50,000 planned, 100,000 ceiling | 59,895 synthesized, 67,446 placed and routed | release run |
+| outline | square at 46% starting utilization | 211.68 um die, 45.90% at floorplan, 49.5% routed (sign-off) | release run |
+| setup, routed, func | no violation at SS, TT, FF | +23.8, +140.7, +199.6 ps, TNS 0 | release run |
+| setup, routed, shift | no violation | +893.0, +907.7, +915.1 ps | release run |
+| hold, routed, func | no violation at SS, TT, FF | +6.1, +9.7, +4.8 ps, TNS 0 | release run |
+| hold, routed, shift | no violation at SS, TT, FF | +6.1, +9.7, +4.8 ps (the same paths as func), TNS 0 | release run |
+| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw, and on 349 of 484 (72.1%) over it and 24 seeded draws of the same layout | release run |
+| LVS | clean | pass (metal traced to every pin, banks as black boxes) | release run |
+| signal slew | at most 320 ps (Liberty) | 282.6, 276.3, 289.1 ps at SS, TT, FF | release run, sign-off electrical |
+| clock-pin slew at TT | at most 60 ps | 31.7 ps | release run |
+| port skew | at most 5% of the period (47.05 ps for core_clk, 94.1 ps for cfg_clk) | core_clk 32.6, 34.8, 36.3 ps at SS, TT, FF; cfg_clk 6.4 ps at SS | release run |
+| idle power ratio at TT | at most 15% | 4.88% (2.13 mW idle, 43.7 mW full load, standard cells; banks 1.03 and 24.05 mW) | release run, checks/power on the routed netlist with SPEF |
+| SLVT share | at most 25% | 0.28% (192 of 67,446 cells) | release run, checks/slvt_share.tcl on the final database |
+| static IR drop | at most 2% per rail | 0.90% on VDD, 0.40% on VSS (6.3 and 2.8 mV) | release run, sign-off ir |
+| power on the workload at TT | none | 74.1 mW, banks included | release run, sign-off power |
+| scan chains | every flip-flop shifts | 8 chains (7 of 939, 1 of 47) pass | release run, checks/scan_shift on the routed netlist |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the 20th proved equivalent) | release run, sign-off mutants |
+| coverage | 90% of lines and branches | 100% | release run, sign-off coverage |
 
-Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading, the own checks and sign-off.
+Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the release run), the integration notes (doc/integration.rst), the own checks, sign-off, and release 1.0.
 The third pass fixed the second pass's weak points at their cause (runs/closure_trials.rst, runs/full_third.rst).
 The chains are stitched again by clock leaf after the tree, which took the hold buffers from 9,796 to 2,826 (714 to 206 um2).
 The clock wire model is fitted to the extraction, and repair after global route reads the placement estimate, whose register clocks came within 10 ps of the extraction at every corner (the second pass's global-route estimate: 68 ps at SS).
@@ -57,10 +57,10 @@ Open, none of which fails a check:
 hold is thin on a few paths (+4.8 ps at FF on an input from ld_data, +6.1 ps at SS on a scan input);
 2,550 of the hold buffers sit on data inputs fed from the input ports (2,522 on core_clk, 28 on cfg_clk), whose minimum input delay is 0 ps at the mean clock arrival;
 the stages before routing read the constraints before they estimate parasitics, so their port budgets rest on clock arrivals measured without wires (on 9_grt.odb at FF, input-fed hold read 5.6 ps better than with the estimate read first);
-a change that the ECO stage cannot make by flavour swaps alone routes the whole block again from its guides (3,122 s in the last run), since routes that kept the untouched wires stopped on DRT-1231, and that route moves the slew of long nets by up to 31 ps, which the repair's 30 ps margin covers only as far as the runs seen;
+a change that the ECO stage cannot make by flavour swaps alone routes the whole block again from its guides (3,081 s in the release run), since routes that kept the untouched wires stopped on DRT-1231, and that route moves the slew of long nets by up to 31 ps, which the repair's 30 ps margin covers only as far as the runs seen;
 the flow's own shift timing leaves the registers behind the root clock gates untimed (OpenSTA passes no edge through a clock gate whose test enable is 1), where sign-off times them;
 port skew of core_clk is 36.3 of 47.05 ps at FF, at the loader's port registers;
-the DRC deck judges a sample of windows: sign-off's draw and six seeded draws together judged 259 of the 484 windows (53.5%), each later draw adding fewer new ones;
+the DRC deck judges a sample of windows in each draw, and the draws favour the logic between the banks: sign-off's draw and 24 seeded draws together judged 349 of the 484 windows (72.1%), the last ten adding 0 to 9 new windows each, and the windows never drawn lie mostly in the corners, where the banks stand, and along the West and East edges (runs/release_1_0.rst);
 timing and power at the banks rest on their typical-only view, which sign-off derates and notes as an estimate.
 The clock-path slew is not limited by the SDC, so no own clock-slew check applies; sign-off's clocks check holds the clock pins to 60 ps at TT.
 The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the older one in /usr/bin; they were run only with the Verilator 5.046 on PATH, not with the older one in /usr/bin.
@@ -74,7 +74,7 @@ It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`
 The post-route ECO stage (flow/eco.tcl) runs on every build: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, which leave the wires alone, then by buffers and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
 `make drc-draws` runs further seeded draws of sign-off's DRC and counts the share of the die's windows that the draws judged (flow/drc_windows.py).
 A function or metal-only change goes through the same stage, with its edits listed in ECO_EDITS.
-In the third full pass, synthesis to detailed route took 68 min on eight threads (detailed route 45 min), the ECO stage 56 to 64 min (its route of the whole block 43 to 52 min), and the final stage, views and their reading, reports and the sign-off command about 55 min (the sign-off command 24 min).
+In the release run, on eight threads from an empty build folder, synthesis to detailed route took 77 min (detailed route 46 min), the ECO stage 59 min (its route of the whole block 51 min), and the final stage, views and their reading, reports and the sign-off command 61 min (the sign-off command 25 min); the own checks then took 19 min.
 
 | folder | contents |
 |---|---|
