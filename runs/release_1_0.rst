@@ -53,7 +53,7 @@ The release run rebuilt the third pass's design from an empty folder, and came o
 - Every report of the stages from the floorplan to the final database and the GDS (timing of each mode and corner before and after the ECO, the ECO's changes, router violations, the final report) is byte for byte the third pass's, but for the lines that give run times.
 - The two final GDS files differ in their bytes, and KLayout's strmcmp finds no object that differs between them (exit 0); the same command on the final GDS against a DRC window's layout reports "Layouts differ" and exits 1.
 - The routed picture that the run drew (reports/final.png) has the same MD5 sum as doc/images/sce_routed.png, committed from the third pass.
-- Sign-off's record check passed all 20 figures against runs/signoff.csv, and every figure in report.json equals the third pass's.
+- Sign-off's record check passed all 20 figures against runs/signoff.csv, and every one of the 103 figures in report.json equals the third pass's but the RTL simulation's run time.
 
 So the figures of runs/full_third.rst are the release's, and the DRC draws on the third pass's build judged the release's layout.
 
