@@ -161,6 +161,7 @@ ci:
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
 	$(MAKE) check-placed
 	python3 -m pytest -q model
+	$(MAKE) eco-ci
 
 # every result from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
@@ -200,3 +201,4 @@ clean:
 
 include flow/backend.mk
 include flow/eco.mk
+include eco/eco.mk

@@ -56,5 +56,47 @@ A later change to the architecture gets the same review.
      - A and B sit in the west and east halves of the band on the center line with C and the accumulators directly south, and the stage from the bank to the operand register must close without the reserve edge, which is kept for the wire from A and B to C.
      - the trial placement record (runs/place_trial.rst), with its picture: 172.6 ps of slack from bank to operand register and 114.6 ps from A and B to C
 
+Release 1.1
+-----------
+
+The change of release 1.1 (the ROUNDS field, made as a functional ECO on release 1.0's routed database) was reviewed in the same way, against the RTL, the specification and the records of release 1.0, before work on it began.
+The fold and evaluation schedule holds for every n once the pair count comes from n and the round.
+The plan of the change was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ROUNDS = 1, then START. A flip-flop that captures n behind a root clock gate never takes it, since both root-gate enables are 0 in idle, where the start is taken; the loader then waits for 1,024 beats while the top sends 4. On cfg_clk, a flip-flop behind an inferred gate loses ROUNDS writes.
+     - serious
+     - New flip-flops take their clock from an ungated leaf of their domain, with any enable in logic.
+     - eco/apply.tcl picks the leaf and its report lists each new flip-flop's clock net; the bench's n = 1 and change-of-n runs (``+test=rounds_all``) on the routed netlist (gatesim) and equiv; not yet run on a routed 1.1 database
+   * - C2
+     - The final stage fills every row, so with every start cell locked no new cell can be placed, and removed fillers would fail frozen's placement keep and any cell-count goal.
+     - serious
+     - The ECO starts from the routed and repaired database before fill (results/11_eco.odb), which is also frozen's start, and fills again after the change.
+     - frozen with placement kept and the patch's counts without fill; not yet run
+   * - C3
+     - Release 1.0's own ECO stage (flow/eco.tcl) is the input of its final stage, so editing it to mend the route rebuilds release 1.0 with other wires, and the record check judges a database that was never signed off.
+     - serious
+     - Release 1.0's RTL and scripts stay byte for byte; the scripts of the 1.1 ECO live in eco/.
+     - ``make signoff`` of the 1.1 commit, whose release 1.0 sign-off must pass the record check against runs/signoff.csv; not yet run
+   * - C4
+     - Without a bound on nets_rerouted, frozen cannot show that untouched nets kept their wires, and equiv and rtl prove the netlist against the patched RTL, not that ROUNDS = 9 behaves as release 1.0 cycle by cycle.
+     - serious
+     - A goal on nets_rerouted, and a lockstep bench of release 1.0's RTL against the patched RTL at ROUNDS = 9.
+     - eco/lockstep_tb.sv in CI (``make lockstep``), seen to fail on a one-cycle delay of res_valid (``+plant=res_valid``); the goal is not yet set
+   * - C5
+     - With untouched wires kept, each detailed route took about 1,500 s and stopped on another D, SE or SI pin of SDFHx1_ASAP7_75t_L whose wire lands on the M2 strap away from the M1 access point, and 373 M1 and M2 spacing markers stood after every first iteration.
+     - serious
+     - Mend the cause before the first attempt and locate the standing markers; a route of the whole block stays only as a recorded fallback.
+     - the ECO's route with its attempts, time and nets rerouted; not yet run
+
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

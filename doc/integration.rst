@@ -2,8 +2,10 @@ surfbird-sce integration notes
 ==============================
 
 surfbird-sce is delivered as one flat ASAP7 block, sce, of which the accelerator carries 64 beside its transcript hash unit.
-Each engine takes a shard of 512 rows of four factor tables, runs the nine rounds over its own variables, and sends its partial round messages and finally its four folded values back to the top.
+Each engine takes a shard of 2^n rows of four factor tables, runs n rounds over its own variables, and sends its partial round messages and finally its four folded values back to the top.
+n is set from 1 to 9 in the engine's ROUNDS register, and at its reset value of 9 a shard has 512 rows.
 The ports and registers are specified in surfbird-sce interface, and the design in surfbird-sce specification.
+These notes describe release 1.1, which adds the ROUNDS register to release 1.0 (commit b6da4d9).
 
 
 Clocks
@@ -138,8 +140,9 @@ Shards, challenges and results
 ------------------------------
 
 Each engine has its own register slave.
-A shard starts with a write of 1 to CTRL.START, after which ld_ready rises and the engine takes 1,024 beats of 256 bits, four factors of 256 beats each.
-Beat i of factor k carries rows i and i + 256 of that factor's shard.
+A shard starts with a write of 1 to CTRL.START, after which ld_ready rises and the engine takes 2^(n+1) beats of 256 bits, four factors of 2^(n-1) beats each.
+Beat i of factor k carries rows i and i + 2^(n-1) of that factor's shard.
+At n = 9 that is 1,024 beats, and beat i of factor k carries rows i and i + 256.
 
 In each round every engine sends four beats: g(0), g(x), g(x+1) and the leading coefficient of its partial round polynomial.
 The top adds beat b of all 64 engines (an XOR of 64 values) to form beat b of the round message, and the transcript unit derives the round's challenge from it.
@@ -147,15 +150,103 @@ The challenge is broadcast to every engine.
 An engine accepts it only after its own fourth beat has been accepted, so the top holds chal_valid and chal_data at each engine until that engine has taken the challenge.
 The challenge may be offered to an engine early, and it waits there.
 
-After the challenge of round nine, each engine sends its four folded values, marked by res_final = 1 and with the factor in res_beat.
-Together the 64 engines' folded values form four tables of 64 entries over the six variables that remain.
+After the challenge of round n, each engine sends its four folded values, marked by res_final = 1 and with the factor in res_beat.
+When the table fills all 64 engines, their folded values form four tables of 64 entries over the six variables that remain.
 
 res_round, res_beat and res_final name every result beat, so the top can take beats from the engines in any order.
 A result beat waits for as long as res_ready is low, with its data held, and the engine waits with it.
 IRQ_STATUS.ROUND and IRQ_STATUS.DONE mark the end of each round's beats and of the shard, and STATUS can be polled instead.
 
-The goal for a shard is at most 3,220 compute cycles (about 3.0 us) with res_ready held high, not counting the load and the challenge waits.
-The load takes 1,024 cycles when the NoC delivers a beat in every cycle.
+The goal for a shard of nine rounds is at most 3,220 compute cycles (about 3.0 us) with res_ready held high, not counting the load and the challenge waits.
+The load takes 2^(n+1) cycles, 1,024 at n = 9, when the NoC delivers a beat in every cycle.
+
+
+Choosing n
+----------
+
+ROUNDS (offset 0x18) sets n for the next shard to start, from 1 to 9, and returns to 9 at a cfg reset.
+The engine takes it when it takes the start, so software writes ROUNDS before CTRL.START, and a write during a shard acts on the next one.
+A write of 0 or of 10 to 15 is ignored, and ROUNDS keeps its value.
+Every engine of one proof must run the same n, because the top adds the beats of each round from all of them.
+
+A shard of 512 rows (n = 9) leaves part of the accelerator idle when the table has fewer than 2^15 rows.
+A table of 2^m rows fills all 64 engines at n = m - 6, for m from 7 to 15.
+At 2^12 rows, for example, n = 6 gives every engine 64 rows and six rounds of 461 compute cycles, where n = 9 would run nine rounds of 3,179 on 8 engines and leave 56 idle.
+The top then runs six rounds of its own over 64 folded values of each factor, instead of three over 8.
+
+.. list-table:: A shard against n
+   :header-rows: 1
+
+   * - n
+     - rows per factor
+     - table that fills 64 engines
+     - load beats
+     - result beats
+     - compute cycles
+   * - 1
+     - 2
+     - 128
+     - 4
+     - 8
+     - 27
+   * - 2
+     - 4
+     - 256
+     - 8
+     - 12
+     - 55
+   * - 3
+     - 8
+     - 512
+     - 16
+     - 16
+     - 95
+   * - 4
+     - 16
+     - 1,024
+     - 32
+     - 20
+     - 153
+   * - 5
+     - 32
+     - 2,048
+     - 64
+     - 24
+     - 259
+   * - 6
+     - 64
+     - 4,096
+     - 128
+     - 28
+     - 461
+   * - 7
+     - 128
+     - 8,192
+     - 256
+     - 32
+     - 855
+   * - 8
+     - 256
+     - 16,384
+     - 512
+     - 36
+     - 1,633
+   * - 9
+     - 512
+     - 32,768
+     - 1,024
+     - 40
+     - 3,179
+
+The compute cycles are those of the testbench's run ``+test=rounds`` with res_ready held high, and the CYCLES register reads the same count.
+As in the goal, the load and the challenge waits are not counted.
+They fit 6(2^n - 1) + 10n + 11 + 6 min(n - 1, 2).
+The sign-off workload stays the shard of nine rounds, and the goal of at most 3,220 compute cycles applies to it.
+
+At n = 9 a release 1.1 block behaves at its load, challenge and result streams and at irq exactly as a release 1.0 block, cycle by cycle, and only reads of ID and of offset 0x18 differ.
+Blocks of release 1.0 (ID 0x5CE00100) have no ROUNDS register and run n = 9 only.
+Their offset 0x18 reads 0 and ignores writes, so a write of ROUNDS leaves such a block at nine rounds and 1,024 load beats.
+Software that may meet both releases reads ID (0x5CE00101 in release 1.1) before it writes ROUNDS.
 
 
 Idle behaviour and power
@@ -165,7 +256,7 @@ An engine spends much of a proof waiting for the next challenge.
 While it waits, the root clock gates stop the clocks of the datapath and of the banks, and only the sequencer, the loader, the port registers and the register side keep their clocks.
 Both clock inputs keep running, and the top need not stop them.
 The target for idle standard-cell power is at most 15% of the full-load figure, both measured at TT with the testbench's activity.
-Full load is round 1's evaluation and fold passes.
+Full load is round 1's evaluation and fold passes of the nine-round workload.
 
 The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power in the release run of release 1.0, commit b6da4d9), is:
 
@@ -201,8 +292,10 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop, and the block has eight chains.
-Chains 0 to 6 are on core_clk and hold 939 flip-flops each, and chain 7 is on cfg_clk and holds its 47 flip-flops, on scan_in[7:0] and scan_out[7:0].
-In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock, so a load of the longest chain takes 939 cycles (9.39 us).
+Chains 0 to 6 are on core_clk and chain 7 is on cfg_clk, on scan_in[7:0] and scan_out[7:0].
+In release 1.0 chains 0 to 6 hold 939 flip-flops each and chain 7 holds its 47 flip-flops.
+The flip-flops that release 1.1 adds go onto chains of their own clock, so chain 7 stays on cfg_clk alone.
+In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock, so a load of a chain of 939 flip-flops, the longest in release 1.0, takes 939 cycles (9.39 us).
 In func, scan_en must be held at 0.
 The chains are stitched after placement and stitched again after the clock tree, leaf by leaf, so that neighbours on a chain share their clock buffer or gate.
 Their order is that of the final netlist, and checks/scan_shift shifts a pattern through every chain of the routed netlist.
@@ -261,7 +354,7 @@ In the shift mode, OpenSTA passes no clock edge through a clock gate whose test 
 
 The Liberty is written from the func constraints without the driving cell on the clock ports, so the shift mode has no timing view and scan_en has no arc.
 It holds the ports' arcs only, so the top's timing with it leaves out the paths inside the block; flat timing reads the netlist and the SPEF instead.
-Setup and hold arcs stand at 411 and 409 inputs (the two resets have setup only) and clock-to-output arcs at 184 outputs; the 42 ports without an arc are those that flat timing leaves untimed in func (scan_en, the AXI address, data and strobe bits that the registers ignore, and the AXI response outputs, which are constant).
+In the views of release 1.0, setup and hold arcs stand at 411 and 409 inputs (the two resets have setup only) and clock-to-output arcs at 184 outputs; the 42 ports without an arc are those that flat timing leaves untimed in func (scan_en, the AXI address, data and strobe bits that the registers ignore, and the AXI response outputs, which are constant).
 It lists VDD and VSS as plain input pins.
 Inside the block the banks are timed from their typical-only view at every corner, so timing figures that rest on the banks, and the bank power, are estimates.
 

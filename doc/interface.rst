@@ -7,7 +7,14 @@ The register slave on the South edge starts a shard and reports its progress.
 Every output is driven from a register, with at most one AND with the domain's synchronized reset for ready and valid outputs, and every input feeds a register.
 No combinational path crosses the block.
 
+A shard has 2^n rows in each of its four factor tables and runs n rounds.
+n is the value of the ROUNDS register (1 to 9) that the core takes with the start, and its reset value of 9 gives a shard of 512 rows.
+
 The arithmetic, the schedule and the reasons behind this interface are in surfbird-sce specification.
+
+This document describes release 1.1.
+Release 1.0 (commit b6da4d9) has no ROUNDS register, reads 0 at offset 0x18 and always runs n = 9, and its ID reads 0x5CE00100.
+At n = 9 the three streams and irq of release 1.1 behave exactly as those of release 1.0, cycle by cycle, and only reads of ID and of offset 0x18 differ.
 
 
 Ports
@@ -58,13 +65,13 @@ Ports
      - 1
      - core_clk
      - 470 ps
-     - load beat ready, high from a taken start until 1,024 beats are accepted
+     - load beat ready, high from a taken start until 4 x 2^(n-1) beats are accepted
    * - ld_data
      - in
      - 256
      - core_clk
      - 470 ps
-     - load beat, f_k[i] in [127:0] and f_k[i+256] in [255:128]
+     - load beat, f_k[i] in [127:0] and f_k[i + 2^(n-1)] in [255:128]
    * - chal_valid
      - in
      - 1
@@ -106,7 +113,7 @@ Ports
      - 4
      - core_clk
      - 376 ps
-     - round of the beat, 1 to 9 (9 for the folded values)
+     - round of the beat, 1 to n (n for the folded values)
    * - res_beat
      - out
      - 2
@@ -118,7 +125,7 @@ Ports
      - 1
      - core_clk
      - 376 ps
-     - 1 on the four folded values after round nine
+     - 1 on the four folded values after round n
    * - s_axi_awaddr
      - in
      - 5
@@ -312,13 +319,16 @@ The block follows these rules on its own outputs, except that a reset of the blo
 Load stream
 -----------
 
-ld_ready rises after a start has been taken and stays high until 1,024 beats have been accepted.
+A shard is loaded in 4 x 2^(n-1) = 2^(n+1) beats, which is 1,024 at n = 9 and 4 at n = 1.
+ld_ready rises after a start has been taken and stays high until the shard's beats have been accepted.
 It is low in every other phase, and a beat offered then waits.
 Gaps in ld_valid are allowed.
-ld_ready falls right after the edge that accepts the 1,024th beat, so a 1,025th beat is not taken.
+ld_ready falls right after the edge that accepts the last beat of the shard, so no further beat is taken.
 
-Beats are numbered b = 0 to 1,023 in the order of acceptance.
-Beat b carries factor k = b / 256 and index i = b mod 256, so factor 0 comes first.
+Beats are numbered b = 0 to 2^(n+1) - 1 in the order of acceptance.
+Beat b carries factor k = b / 2^(n-1) and index i = b mod 2^(n-1), so factor 0 comes first, and it is written at bank address i.
+At n = 9 that is k = b / 256 and i = b mod 256.
+At n = 6, for example, beat 70 carries f_2[6] and f_2[38].
 
 .. list-table:: Load beat
    :header-rows: 1
@@ -328,7 +338,7 @@ Beat b carries factor k = b / 256 and index i = b mod 256, so factor 0 comes fir
    * - ld_data[127:0]
      - f_k[i], the low half
    * - ld_data[255:128]
-     - f_k[i+256], the high half
+     - f_k[i + 2^(n-1)], the high half
 
 Elements are in polynomial basis, bit j being the coefficient of x^j.
 
@@ -336,8 +346,8 @@ Elements are in polynomial basis, bit j being the coefficient of x^j.
 Results
 -------
 
-A shard produces 40 result beats in a fixed order.
-Each round r from 1 to 9 gives four beats, and after round nine's fold the four folded values follow.
+A shard produces 4n + 4 result beats in a fixed order, which is 40 at n = 9.
+Each round r from 1 to n gives four beats, and after round n's fold the four folded values follow.
 
 .. list-table:: Result beats
    :header-rows: 1
@@ -367,8 +377,8 @@ Each round r from 1 to 9 gives four beats, and after round nine's fold the four 
      - 3
      - 0
      - leading coefficient of g_r
-   * - 36 + k
-     - 9
+   * - 4n + k
+     - n
      - k
      - 1
      - folded value of f_k, k = 0 to 3
@@ -382,9 +392,9 @@ Challenges
 ----------
 
 chal_ready rises only after the fourth beat of a round has been accepted, and stays high until one challenge has been accepted.
-It falls right after the accepting edge, so each round takes exactly one challenge, and a shard takes nine.
+It falls right after the accepting edge, so each round takes exactly one challenge, and a shard takes n.
 A challenge offered before chal_ready waits with its data held, and is accepted on the first edge with chal_ready high.
-The challenge of round nine is needed for the folded values.
+The challenge of round n is needed for the folded values.
 
 
 A shard at the ports
@@ -396,10 +406,10 @@ A shard at the ports
    * - step
      - ports and registers
    * - start
-     - a write of 1 to CTRL.START, STATUS.START_PENDING is 1 until the core takes it
+     - a write of n to ROUNDS if n is to change, then a write of 1 to CTRL.START, STATUS.START_PENDING is 1 until the core takes it together with n
    * - load
      - ld_ready is high within 8 core_clk cycles of the write's handshake if the core was idle and out of reset, STATUS.BUSY is 1 and PHASE 1
-   * - evaluation of round r
+   * - evaluation of round r, r = 1 to n
      - no port activity, PHASE 2, ROUND r
    * - result of round r
      - four result beats, PHASE 3
@@ -418,7 +428,8 @@ Registers
 
 The slave is AXI4-Lite with 32-bit data and a 5-bit byte address.
 Bits 4:2 of the address select the register and bits 1:0 are ignored.
-Offsets 0x18 and 0x1C read 0 and ignore writes, and every response is OKAY.
+Offset 0x1C reads 0 and ignores writes, and every response is OKAY.
+In release 1.0 offset 0x18 does the same.
 
 The slave handles one write and one read at a time, and writes and reads are independent.
 A write is taken when awvalid and wvalid are both high and no write response is pending.
@@ -442,7 +453,7 @@ Writes to read-only registers are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x5CE00100
+     - 0x5CE00101
    * - 0x04
      - CTRL
      - RW
@@ -463,8 +474,12 @@ Writes to read-only registers are ignored.
      - CYCLES
      - RO
      - 0x00000000
+   * - 0x18
+     - ROUNDS
+     - RW
+     - 0x00000009
 
-CTRL, IRQ_STATUS and IRQ_ENABLE take their reset values from cfg_rst_n, and ID is a constant.
+CTRL, IRQ_STATUS, IRQ_ENABLE and ROUNDS take their reset values from cfg_rst_n, and ID is a constant.
 STATUS.START_PENDING follows CTRL.START.
 The other STATUS fields and CYCLES show core state and take their reset values from core_rst_n.
 
@@ -476,11 +491,24 @@ The other STATUS fields and CYCLES show core state and take their reset values f
      - access
      - reset
      - description
-   * - 31:0
-     - ID
+   * - 31:16
+     - BLOCK
      - RO
-     - 0x5CE00100
+     - 0x5CE0
      - block identifier
+   * - 15:8
+     - MAJOR
+     - RO
+     - 0x01
+     - major revision
+   * - 7:0
+     - MINOR
+     - RO
+     - 0x01
+     - minor revision
+
+ID reads 0x5CE00101 in release 1.1 and 0x5CE00100 in release 1.0.
+Software can therefore tell from MINOR whether the block has the ROUNDS register.
 
 .. list-table:: CTRL (0x04)
    :header-rows: 1
@@ -533,7 +561,7 @@ The other STATUS fields and CYCLES show core state and take their reset values f
      - ROUND
      - RO
      - 0
-     - current round 1 to 9, 0 when idle or loading, 9 during the folded output
+     - current round 1 to n, 0 when idle or loading, n during the folded output
    * - 10:8
      - PHASE
      - RO
@@ -621,6 +649,33 @@ It counts core_clk cycles from the acceptance of the last load beat to the accep
 After DONE it holds the count of the shard until the next start is acknowledged.
 A read during a shard returns a sample of the running count.
 
+.. list-table:: ROUNDS (0x18), new in release 1.1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - 3:0
+     - ROUNDS
+     - RW
+     - 9
+     - n, the number of rounds of the next shard to start, 1 to 9, for 2^n rows in each factor table
+   * - 31:4
+     -
+     - RO
+     - 0
+     - read as 0
+
+A write with wstrb[0] = 1 and a value of 1 to 9 in wdata[3:0] sets ROUNDS, and wdata[31:4] is ignored.
+A write of 0 or of 10 to 15 in wdata[3:0] is ignored, and ROUNDS keeps its value.
+The response is OKAY in both cases, so software that must know whether a write took effect reads the register back.
+
+The core takes ROUNDS on the core_clk edge at which it takes a pending start, and keeps its own copy of n for the shard.
+A write of ROUNDS while a shard runs, or while a start is pending behind a running shard, therefore acts on the next shard to start, and the shard in progress keeps its n.
+A read of ROUNDS returns the register's value, which need not be the n of the shard in progress.
+
 
 Resets
 ------
@@ -635,14 +690,15 @@ The derivation is in surfbird-sce specification, section Resets.
 
 A core reset alone returns the sequencer to idle and abandons the shard in progress.
 The bank contents are undefined afterwards, and a new start loads a new shard from beat 0.
-The register side keeps its registers and stays accessible, and STATUS.CORE_RESET reads 1.
-A pending start request stays pending and is taken after the core leaves reset.
+The register side keeps its registers, ROUNDS included, and stays accessible, and STATUS.CORE_RESET reads 1.
+A pending start request stays pending and is taken after the core leaves reset, with the value that ROUNDS holds then.
 This includes a start that the core acknowledged just before its reset if the register side had not yet seen the acknowledge, and that start is then taken a second time with a new load.
 A start whose acknowledge the register side had seen is not repeated, and software writes START again.
 STATUS.START_PENDING read after the reset tells the two cases apart.
 
-A cfg reset alone clears the AXI slave, IRQ_STATUS, IRQ_ENABLE and any pending start request, and irq is low.
-The core keeps running its shard, and the load, challenge and result ports are unaffected.
+A cfg reset alone clears the AXI slave, IRQ_STATUS, IRQ_ENABLE and any pending start request, sets ROUNDS to 9, and irq is low.
+The core keeps running its shard with the n that it took, and the load, challenge and result ports are unaffected.
+The next shard to start after the reset has n = 9 unless ROUNDS is written again.
 A start pending when the cfg reset begins is cancelled, unless the core has taken it by the cfg reset's first reset edge, in which case that shard runs.
 Either way it is taken at most once.
 
@@ -678,13 +734,15 @@ The ports of the other domain see no change during a reset of one domain.
    * - access
      - outcome
    * - read ID
-     - 0x5CE00100
+     - 0x5CE00101 (0x5CE00100 in release 1.0)
    * - write 1 to CTRL.START
      - the request is held, CTRL.START and STATUS.START_PENDING read 1, and the core takes the request once out of reset, with ld_ready high within 8 core_clk cycles of its first edge out of reset
    * - read STATUS
      - CORE_RESET 1, BUSY 0, CHAL_WAIT 0, ROUND 0, PHASE 0, START_PENDING shows the request
    * - read or write IRQ_STATUS and IRQ_ENABLE
      - as out of reset, and the core reset itself raises no event
+   * - read or write ROUNDS
+     - as out of reset, and the start taken after the reset takes the value that ROUNDS holds then
    * - read CYCLES
      - 0
 
@@ -708,12 +766,16 @@ Where requests meet
      - no register changes, the response is OKAY
    * - AXI write to ID, STATUS, CYCLES or an unused offset
      - ignored, the response is OKAY
+   * - ROUNDS written while a shard runs, or while a start is pending
+     - the shard in progress keeps its n, and the next shard to start takes the written value
+   * - ROUNDS written on the edge at which the core takes a start
+     - that shard takes the value before the write, and the written value acts on the shard after it
    * - IRQ_STATUS bit set by an event and cleared by a write on one edge
      - set wins, the bit reads 1 afterwards
    * - IRQ_STATUS read on the edge at which an event sets it
      - returns the value before the edge, the next read shows the bit set
    * - START written while the core is busy
-     - held as pending and taken when the core returns to idle, a new load follows
+     - held as pending and taken when the core returns to idle, with the value that ROUNDS holds at that edge, and a new load follows
    * - START written while a request is pending
      - no further effect, one start is taken
    * - START written on the edge at which the register side sees the acknowledge and clears the pending request

@@ -3,13 +3,20 @@ surfbird-sce specification
 
 surfbird-sce is a sumcheck round engine over GF(2^128) for the product of four multilinear tables.
 A zero-knowledge proof accelerator carries 64 of these engines beside its transcript hash unit.
-A constraint table of up to 2^15 rows is sharded across them at 512 rows per engine, and each engine runs the nine rounds over its own nine variables.
+A constraint table of up to 2^15 rows is sharded across them.
+A shard has 2^n rows, where n (1 to 9) is set in the ROUNDS register, and the engine runs n rounds over its own n variables.
+At the reset value n = 9 a shard has 512 rows, and a table of 2^15 rows fills all 64 engines.
+A smaller n lets a smaller table fill every engine.
 The top sums the engines' partial round messages and broadcasts each challenge.
 
 The block is hardened flat in ASAP7 at 1.0625 GHz, which is 941 ps at SS, 0.63 V and 100 C.
 It is planned at about 55,000 standard cells and holds eight 256x128 SRAM banks (fakeram_256x128).
 Ports, handshakes and registers are specified in surfbird-sce interface, and what the chip owner needs is in surfbird-sce integration notes.
 Every output is bit-exact against the reference model (model/sce_model.py).
+
+This specification describes release 1.1, which adds the ROUNDS register as a functional ECO on the routed block of release 1.0 (commit b6da4d9).
+Release 1.0 has no ROUNDS register, reads 0 at offset 0x18 and always runs n = 9.
+With n = 9 the two releases behave exactly alike at the load, challenge and result streams and at irq, cycle by cycle, and only reads of ID and of offset 0x18 differ.
 
 
 Arithmetic
@@ -24,8 +31,8 @@ Multiplication by x is a shift left by one, with an XOR of 0x87 when bit 127 was
 
 For example, x times x^127 is x^7 + x^2 + x + 1, which is 0x87.
 
-Each factor f_k (k = 0 to 3) is a table of 512 elements.
-Round r (1 to 9) works on P_r = 256 >> (r-1) row pairs.
+Each factor f_k (k = 0 to 3) is a table of 2^n elements, 512 at n = 9.
+Round r (1 to n) works on P_r = 2^(n-r) row pairs, from 2^(n-1) in round 1 to one in round n.
 The current table of a factor is held as a low half L and a high half H, and pair i is (L[i], H[i]) for i below P_r.
 Along a pair the factor is f_k(t) = L + t*D with D = L + H.
 The round polynomial g(t) is the sum over all pairs of the product of the four factors, so it has degree 4.
@@ -56,7 +63,7 @@ g(1) is not sent, because the verifier has g(0) + g(1) from the previous claim.
 The four beats and g(1) fix the degree-4 polynomial.
 
 Once challenge c_r has arrived, the fold replaces each pair by L + c_r*D, which halves the table.
-After round nine each factor is a single element, and these four folded values are the last output of the shard.
+After round n each factor is a single element, and these four folded values are the last output of the shard.
 
 The multiplier follows the Karatsuba multiplier truncated to schoolbook leaves of "FPGA Implementation of Elliptic Curve Point Multiplication over GF(2^m)", Section 3.1.3, and its XOR-only reduction, Section 3.1.4.
 The curve arithmetic and the inversion of that paper do not apply.
@@ -80,7 +87,7 @@ Units
    * - shard loader
      - sce_loader
      - 1
-     - takes the 1,024 load beats and writes both banks of one factor in each cycle
+     - takes the 2^(n+1) load beats and writes both banks of one factor in each cycle
    * - bank
      - sce_bank
      - 8
@@ -108,11 +115,11 @@ Units
    * - sequencer
      - sce_seq
      - 1
-     - load, passes, bank schedule, clock enables, result and challenge handshakes (core_clk)
+     - shard's copy of n, load, passes, bank schedule, clock enables, result and challenge handshakes (core_clk)
    * - registers
      - sce_regs
      - 1
-     - AXI4-Lite slave and register file (cfg_clk)
+     - AXI4-Lite slave and register file, ROUNDS included (cfg_clk)
    * - clock gate
      - sce_clkgate
      - 2
@@ -131,9 +138,18 @@ Operation
 ---------
 
 A shard starts when the register side requests it.
-The loader then accepts 1,024 beats of 256 bits.
-Beat b carries f_k[i] and f_k[i + 256] with k = b / 256 and i = b mod 256, and the loader writes L[i] and H[i] of that factor on one edge.
+On the core_clk edge at which the core takes the start, the sequencer copies ROUNDS into a register of its own, which holds n for the whole shard (reset value 9, from core_rst_n).
+The loader reads ROUNDS on the same edge for its first beat count.
+A write of ROUNDS after that edge therefore acts on the next shard to start.
+
+The loader then accepts 4 x 2^(n-1) = 2^(n+1) beats of 256 bits, 1,024 at n = 9.
+Beat b carries f_k[i] and f_k[i + 2^(n-1)] with k = b / 2^(n-1) and i = b mod 2^(n-1), and the loader writes L[i] and H[i] of that factor on one edge, at bank address i.
 Round 1 begins once the last load write has landed.
+
+The loader's beat count starts at 1,024 - 2^(n+1), which is 0 at n = 9, and counts up by one for each accepted beat.
+The last beat of every shard is therefore count 1,023, and the last-beat compare is the same as in release 1.0.
+That compare is on the path from ld_valid into the sequencer, the worst setup path at SS in release 1.0, and the start count does not enter it.
+Bits n and n-1 of the count select the factor, and bits n-2 to 0 are the bank address i (address 0 at n = 1).
 
 Each round has four steps.
 The evaluation pass reads every pair once and sends one point a cycle into the tree, four per pair in beat order 0, 1, 2, 3.
@@ -142,7 +158,7 @@ Each accumulator leaves on the result port as soon as its last product has been 
 The engine then waits for the challenge, which it accepts only after the fourth beat has been accepted.
 The fold pass reads every pair again and writes L + c_r*D back in place.
 
-After round nine's fold the four folded values go to the result port from the fold's output registers, in factor order.
+After round n's fold the four folded values go to the result port from the fold's output registers, in factor order.
 The engine reports DONE once the last of them has been accepted, and returns to idle.
 
 The tree is never shared between passes.
@@ -222,13 +238,14 @@ Bank layout and in-place fold
 -----------------------------
 
 Each factor's table sits in two banks.
-The low bank holds f_k[0] to f_k[255] and the high bank f_k[256] to f_k[511], both at address i.
+The low bank holds f_k[0] to f_k[2^(n-1) - 1] and the high bank f_k[2^(n-1)] to f_k[2^n - 1], both at address i.
+At n = 9 that is f_k[0] to f_k[255] and f_k[256] to f_k[511], and every address of the bank is used.
 A read takes the same address in all eight banks.
 A fold write takes the same address in one bank of each factor.
 
 The fold writes in place.
 The result of pair i goes to L[i] when i is below P/2, and to H[i - P/2] otherwise.
-In round nine, where P = 1 and P/2 is 0, the single result goes to L[0].
+In round n, where P = 1 and P/2 is 0, the single result goes to L[0].
 Both targets were read earlier in the same pass, L[i] by pair i and H[i - P/2] by pair i - P/2, so no unread element is overwritten.
 The next round then reads pair j from L[j] and H[j] as before, with L[j] holding the folded pair j and H[j] the folded pair j + P/2.
 
@@ -240,23 +257,24 @@ The next round then reads pair j from L[j] and H[j] as before, with L[j] holding
      - addresses read
      - fold writes
    * - 1
-     - 256
-     - 0 to 255
-     - L[0..127], H[0..127]
-   * - r
-     - 256 >> (r-1)
+     - 2^(n-1), 256 at n = 9
      - 0 to P-1
      - L[0..P/2-1], H[0..P/2-1]
-   * - 8
+   * - r
+     - 2^(n-r)
+     - 0 to P-1
+     - L[0..P/2-1], H[0..P/2-1]
+   * - n-1
      - 2
      - 0, 1
      - L[0], H[0]
-   * - 9
+   * - n
      - 1
      - 0
      - L[0]
 
-Bank contents outside the live words are never read.
+At n = 1 round 1 is also round n, and at n = 2 it is round n-1.
+Bank contents outside the live words are never read, so words left by an earlier shard of larger n do not reach a later shard.
 
 
 Bank port schedule
@@ -278,12 +296,14 @@ A read must also come after the write of the word it reads.
 L[j] is written at 2j + 7 and H[j] at 2(j + P/2) + 7 = 2j + P + 7.
 The read at 2P + 4j is later than both for every j when P is 8 or more.
 Where the fold's P is 4 or less, the evaluation pass instead waits until every fold write has landed and starts at edge 2P + 6, the first even edge after the last write at 2P + 5.
-That wait costs 6 cycles, once before round 8 (after the fold of P = 4) and once before round 9 (after the fold of P = 2).
+That wait costs 6 cycles, once before round n-1 (after the fold of P = 4) and once before round n (after the fold of P = 2).
+A shard of n rounds therefore has min(n-1, 2) waits, two at n = 9 (before rounds 8 and 9), one at n = 2 and none at n = 1.
 
-The table below works round 7's fold (P = 4) into round 8's evaluation pass.
+The table below works round 7's fold (P = 4) into round 8's evaluation pass at n = 9.
+The same edges hold for the fold of P = 4 at any n, which is round n-2's.
 Without the wait, round 8 would read pair 0 at edge 8, before H[0] is written at edge 11.
 
-.. list-table:: Round 7 fold into round 8 evaluation
+.. list-table:: Round 7 fold into round 8 evaluation, n = 9
    :header-rows: 1
 
    * - edge
@@ -323,7 +343,7 @@ Without the wait, round 8 would read pair 0 at edge 8, before H[0] is written at
      - pair 1 of round 8 (L[1], H[1])
      -
 
-In round 6's fold (P = 8) the last write lands at edge 21, and round 7 reads its pairs at edges 16, 20, 24 and 28.
+In round 6's fold at n = 9 (P = 8) the last write lands at edge 21, and round 7 reads its pairs at edges 16, 20, 24 and 28.
 The word H[j] of each of those reads was written at edge 15 + 2j, which is earlier, so no wait is needed.
 
 No bank takes a read and a write on one edge in any phase.
@@ -336,6 +356,7 @@ No bank takes a read and a write on one edge in any phase.
 - During result output, challenge wait and idle the banks are neither read nor written.
 
 The load writes L[i] and H[i] of one factor on the same edge, which are two different banks.
+At n = 1 the first read of round 1 is of address 0, which the last load beat wrote, and that write lands on the edge before the read.
 
 
 Throughput
@@ -343,15 +364,17 @@ Throughput
 
 An evaluation pass takes 4 cycles a pair and a fold pass 2, because the fold runs two multiplies a pair on each of A and B.
 That is 6 cycles a pair per round.
-The pairs of the nine rounds add up to 256 + 128 + ... + 1 = 511, so a shard takes 6 x 511 = 3,066 issue cycles.
+The pairs of n rounds add up to 2^(n-1) + ... + 2 + 1 = 2^n - 1, so a shard takes 6(2^n - 1) issue cycles.
+At n = 9 that is 256 + 128 + ... + 1 = 511 pairs and 6 x 511 = 3,066 issue cycles.
 
-The goal is at most 3,220 compute cycles per shard, which is the 3,066 issue cycles plus 5% for pipeline fill and the 40 result beats.
+The sign-off workload is the shard of nine rounds.
+The goal is at most 3,220 compute cycles for it, which is the 3,066 issue cycles plus 5% for pipeline fill and the 40 result beats.
 The workload run of the testbench prints ``FIGURE compute_cycles N``, and sign-off reads it as bench_compute_cycles.
 N is the number of core_clk cycles from the acceptance of the last load beat to the acceptance of the last folded value, less, for each round, the cycles from the acceptance of its fourth result beat to the acceptance of its challenge.
 res_ready is held high throughout.
 The CYCLES register holds the same count.
 
-.. list-table:: Planned compute cycles
+.. list-table:: Planned compute cycles, n = 9
    :header-rows: 1
 
    * - part
@@ -372,6 +395,10 @@ The CYCLES register holds the same count.
 Of the 12 cycles of a round, 6 are the edges from the end of a pass's issue to its last accumulation, 1 loads the result register, 4 carry the beats and 1 is the turn from the accepted challenge to the fold's first read.
 The remaining 20 cycles or so are the margin against the goal.
 Challenge waits are not part of the count, and LEAF_WIDTH does not change it.
+
+For any n the testbench measures 6(2^n - 1) + 10n + 11 + 6 min(n-1, 2) compute cycles with res_ready held high and challenge waits left out, and the CYCLES register agrees.
+The terms are the issue cycles, a fixed cost of each round and of the shard, and the waits of the last rounds.
+That is 27 cycles at n = 1, 461 at n = 6 and 3,179 at n = 9, and surfbird-sce integration notes lists every n.
 
 
 Clocks
@@ -415,6 +442,10 @@ A one-cycle pulse in core_clk can fall between two cfg_clk edges, so no crossing
      - core_clk
      - cfg_clk
      - level, held until the request has fallen
+   * - ROUNDS
+     - cfg_clk
+     - core_clk
+     - register value, read only on the edge at which the core takes the start
    * - DONE and ROUND events
      - core_clk
      - cfg_clk
@@ -429,6 +460,11 @@ The core takes it when it is idle, out of reset, sees the request high and has i
 It then sets the acknowledge and begins the load.
 The register side clears the request when it sees the acknowledge, and the core clears the acknowledge when it sees the request low.
 A start is therefore neither lost nor taken twice, whichever phase of cfg_clk it was written on and whether or not the core was in reset.
+
+ROUNDS is read in core_clk only on the edge at which the core takes the start, by the sequencer for its copy of n and by the loader for its first beat count.
+It is a cfg_clk-to-core_clk path timed like the start request, as a single-cycle path of 941 ps, and not an asynchronous crossing, so it has no synchronizer.
+All four bits come from one cfg_clk register and are taken on one core_clk edge, so the core never sees a mix of two values.
+A write of ROUNDS whose handshake is on the start edge itself changes the register on that edge, so the shard takes the value before the write.
 
 Each event toggles a flip-flop in the core.
 The register side keeps a copy and raises the event when the two differ, so an event is held until the register side has seen it.
@@ -488,12 +524,13 @@ In the core it also keeps core_reset asserted for four cfg_clk edges, so that th
 The cfg_clk domain has no root gates and needs three edges, and it keeps the same minimum.
 
 A core reset alone returns the sequencer to idle and abandons the shard in progress, and the bank contents are undefined afterwards.
-The register side keeps its registers, and STATUS shows CORE_RESET.
+The sequencer's copy of n returns to 9, and the next start takes ROUNDS again.
+The register side keeps its registers, ROUNDS included, and STATUS shows CORE_RESET.
 A pending start request stays pending and is taken when the core leaves reset, including one that the core acknowledged just before the reset but that the register side had not yet seen acknowledged.
 A new start loads a new shard.
 
-A cfg reset alone clears the AXI slave, IRQ_STATUS, IRQ_ENABLE and any pending start request, and irq is low.
-The core keeps running its shard, and the load, challenge and result ports are unaffected.
+A cfg reset alone clears the AXI slave, IRQ_STATUS, IRQ_ENABLE and any pending start request, sets ROUNDS to 9, and irq is low.
+The core keeps running its shard with its own copy of n, and the load, challenge and result ports are unaffected.
 
 When both resets are asserted, each domain behaves as it does alone, in either order and with any overlap.
 The outcome of a transfer at each alignment against each reset is given in surfbird-sce interface, section Resets.
@@ -508,6 +545,7 @@ In shift, scan_en is 1 and both clocks run at 100 MHz.
 
 Every flip-flop is a scan flip-flop (SDFH), and there are eight chains.
 Chains 0 to 6 are on core_clk and chain 7 is on cfg_clk, so no chain changes clock and no lockup latch is needed.
+The flip-flops that release 1.1 adds are scan flip-flops on a chain of their own clock, so chain 7 stays on cfg_clk alone.
 The chains are stitched after placement.
 In RTL, scan_in is unread and scan_out is tied to 0.
 
@@ -530,6 +568,9 @@ They stop both while the engine waits for a challenge, because the clock tree do
 The enable of each root gate comes from a flip-flop beside the gate on the ungated branch.
 The sequencer computes it one cycle ahead, so the enable path is a flip-flop output to the gate and closes at 941 ps.
 Synthesis infers further gates (ICGx1) for groups of flip-flops with a common enable.
+
+The flip-flops that release 1.1 adds, the ROUNDS register on cfg_clk and the sequencer's copy of n on core_clk, take their clock from an ungated leaf of their domain, and their load enable is made in logic.
+Both root gates are shut in idle, where the start is taken and n is copied, so a flip-flop behind one would never take n.
 
 
 Floorplan
@@ -676,7 +717,7 @@ Targets
      - met in func and shift at SS with 5% OCV, hold also at FF
    * - read to first accumulation
      - at most 8 core_clk edges
-   * - compute cycles per shard
+   * - compute cycles per shard of nine rounds
      - at most 3,220
    * - SLVT cells
      - at most 25% of cells
@@ -708,4 +749,7 @@ The RTL is frozen at commit 89af292, with LEAF_WIDTH set to 4.
 Its synthesis at SS gives 59,902 cells and 19,516 um2, of which 8,496 um2 are standard cells by Liberty (8,500 um2 by LEF) and 11,236 um2 are the eight banks.
 The square outline at 46% starting utilization follows from it: a core of 207.36 um on a side (42,998 um2, 45.90% used) and a die of 211.68 um on a side with a 2.16 um margin.
 The planned size is corrected from 50,000 to about 60,000 cells, because the 128-bit registers and four-way selects of the extrapolators, folds and accumulators come to about 17,000 cells where the estimate above counted about 4,500.
-Later changes to the RTL need the design review again and a new outline.
+Later changes to the RTL need the design review again.
+
+Release 1.1 changes the RTL of release 1.0 by a functional ECO on its routed block, after its own design review.
+The outline stays as it is, and the cells that the change does not reach keep their placement and clock tree.
