@@ -31,3 +31,107 @@ lockstep: eco-src
 eco-ci: eco-src lockstep
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco
 	SCE_RELEASE_MODEL=model/sce_model.py python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+
+# The ECO's own build: the patched RTL's synthesis and, from 12 on, the change on release 1.0's routed and
+# repaired database before fill (results/11_eco.odb), which is never synthesized or placed again.
+ECO_BUILD = $(ECO)/flow
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_START = $(RESULTS)/11_eco.odb
+ECO_CHAINS = $(REPORTS)/scan_chains.txt
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_UNITS = u_seq/ u_loader/ u_regs/
+ECO_LIBERTY = $$(sed -n 's/^set ::env(LIB_FILES) {\(.*\)}/\1/p' $(BUILD)/platform.tcl)
+ECO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+ECO_PYTHON = python3
+
+.PHONY: eco-synth eco-patch eco-apply eco-repair
+
+# $(1): step name, $(2): settings, $(3): script
+define eco_openroad
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_RESULTS)
+	env $(COMMON_SETTINGS) $(2) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
+	  SDC_FUNC=$(SDC_FUNC) \
+	  /usr/bin/time -f '$(1): %e s, %M kB' -o $(ECO_LOGS)/$(1).time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(3) > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }
+	@cat $(ECO_LOGS)/$(1).time
+endef
+
+# the patched RTL synthesized as release 1.0's was, in a build folder of its own, and linked flat for the
+# comparison
+ECO_SYNTH = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH)/results/1_synth.v
+
+eco-synth: $(ECO_RESULTS)/1_synth_flat.v
+
+# the make inside builds the same file as its own synthesis target, so the rule stands only outside it
+ifneq ($(BUILD),$(ECO_SYNTH))
+$(ECO_NETLIST): $(ECO_SRC)/applied FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH) RTL='$(ECO_RTL)' synth
+endif
+
+$(ECO_STAMPS)/flat: $(ECO_NETLIST) FORCE
+	$(call stamp,$< eco/flatten.tcl,$(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/1_synth_flat.v: $(ECO_STAMPS)/flat
+	$(call eco_openroad,12_flatten,NETLIST=$(ECO_NETLIST) FLAT_NETLIST=$@,eco/flatten.tcl)
+
+# 12 the start netlist, the patch and its proof, and the patch applied and placed
+$(ECO_STAMPS)/start: $(ECO_START) FORCE
+	$(call stamp,$< eco/apply.tcl,$(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/start.v: $(ECO_STAMPS)/start
+	$(call eco_openroad,12_start,ECO_STEP=netlist ECO_START=$(ECO_START) ECO_NETLIST=$@ ECO_LOCATIONS=$(ECO_RESULTS)/start_locations.json,eco/apply.tcl)
+
+eco-patch: $(ECO_RESULTS)/patch.json
+
+$(ECO_STAMPS)/patch: $(ECO_RESULTS)/start.v $(ECO_RESULTS)/1_synth_flat.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) eco/patch.py eco/check_patch.py,$(ECO_UNITS) $(YOSYS_VERSION))
+
+$(ECO_RESULTS)/patch.json: $(ECO_STAMPS)/patch
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	rm -rf $(ECO_REPORTS)/patch_proofs
+	$(ECO_PYTHON) eco/patch.py --start $(ECO_RESULTS)/start.v --new $(ECO_RESULTS)/1_synth_flat.v \
+	  --liberty $(ECO_LIBERTY) --lef $(ECO_LEF) --locations $(ECO_RESULTS)/start_locations.json \
+	  --units $(ECO_UNITS) --work $(ECO_REPORTS)/patch_proofs --out $@.new 2>&1 | tee $(ECO_LOGS)/12_patch.log
+	mv $@.new $@
+
+eco-apply: $(ECO_REPORTS)/12_proof.txt
+
+$(ECO_STAMPS)/apply: $(ECO_RESULTS)/patch.json $(ECO_START) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_CHAINS) eco/apply.tcl flow/setup.tcl,$(PLACE_SETTINGS) $(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/12_patched.odb: $(ECO_STAMPS)/apply
+	$(call eco_openroad,12_apply,$(PLACE_SETTINGS) ECO_STEP=apply ECO_START=$(ECO_START) ECO_PATCH=$(ECO_RESULTS)/patch.json \
+	  ECO_CHAINS_IN=$(ECO_CHAINS) ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.txt ECO_NETS=$(ECO_RESULTS)/12_patched_nets.txt \
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_apply.txt,eco/apply.tcl)
+
+# the patched database's netlist proved against the patched RTL's, register by register, in the units changed
+# and wherever a new cell reaches
+$(ECO_REPORTS)/12_proof.txt: $(ECO_RESULTS)/12_patched.odb eco/check_patch.py
+	$(call eco_openroad,12_patched_netlist,ECO_STEP=netlist ECO_START=$< ECO_NETLIST=$(ECO_RESULTS)/12_patched.v ECO_LOCATIONS=$(ECO_RESULTS)/12_patched_locations.json,eco/apply.tcl)
+	$(ECO_PYTHON) eco/check_patch.py --patched $(ECO_RESULTS)/12_patched.v --new $(ECO_RESULTS)/1_synth_flat.v \
+	  --liberty $(ECO_LIBERTY) --lef $(ECO_LEF) --units $(ECO_UNITS) --work $(ECO_REPORTS)/12_proof > $@.new
+	mv $@.new $@
+	cat $@
+
+# timing repair of the new cells alone, on the placement estimate, before the route
+eco-repair: $(ECO_RESULTS)/12_repaired.odb
+
+$(ECO_STAMPS)/repair: $(ECO_REPORTS)/12_proof.txt $(ECO_RESULTS)/12_patched.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_TCL) eco/repair.tcl,$(GRT_SETTINGS) $(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/12_repaired.odb: $(ECO_STAMPS)/repair
+	$(call eco_openroad,12_repair,$(GRT_SETTINGS) ECO_INPUT=12_patched.odb ECO_PATCH=$(ECO_RESULTS)/patch.json \
+	  ECO_NETS_IN=$(ECO_RESULTS)/12_patched_nets.txt ECO_NETS=$(ECO_RESULTS)/12_repaired_nets.txt ECO_OUTPUT=$@ \
+	  ECO_REPORT=$(ECO_REPORTS)/12_repair.txt,eco/repair.tcl)
+
+# the changed nets routed with every other wire held as it was
+$(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(NUM_CORES) $(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
+	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_repaired.odb ECO_NETS=$(ECO_RESULTS)/12_repaired_nets.txt \
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES),eco/route.tcl)

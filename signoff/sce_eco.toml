@@ -12,7 +12,7 @@ layout = "build/eco/flow/results"
 
 # equiv proves the routed netlist against the patched RTL's synthesized netlist, and rtl against the patched RTL
 [files]
-synth = "build/eco/flow/results/1_synth.v"
+synth = "build/eco/synth/results/1_synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 

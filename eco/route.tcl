@@ -1,0 +1,524 @@
+source [file join [file dirname [info script]] .. flow backend.tcl]
+source [file join [file dirname [info script]] route_wires.tcl]
+
+set step [expr { [info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "all" }]
+set work [expr { [info exists ::env(ECO_ROUTE_WORK)] ? $::env(ECO_ROUTE_WORK) : "[file rootname $::env(ECO_OUTPUT)]_route" }]
+set threads [expr { [info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8 }]
+
+proc read_file { file } {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_file { file text } {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# A held wire closer to another net's cell shape than the technology allows breaks a rule that the router
+# never repairs, because it treats the held wire as fixed. The rules are taken coarsely and on the safe
+# side: 0.018 um across the tracks and through a cut, 0.031 um (the end-to-end spacing) along the tracks of
+# M1 (vertical) and M2 (horizontal), and 0.020 um from corner to corner. Returns the gap found, or empty.
+proc spacing_gap { layer first second } {
+  lassign $first x1 y1 x2 y2
+  lassign $second sx1 sy1 sx2 sy2
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr { max($sx1 - $x2, $x1 - $sx2, 0) }]
+  set dy [expr { max($sy1 - $y2, $y1 - $sy2, 0) }]
+  set across [expr { 0.018 * $units }]
+  set along [expr { 0.031 * $units }]
+  if { $layer == "V1" } {
+    set limit $across
+    set distance [expr { hypot($dx, $dy) }]
+  } elseif { $dx == 0 && $dy == 0 } {
+    return "overlaps"
+  } elseif { $dx == 0 } {
+    set limit [expr { $layer == "M1" ? $along : $across }]
+    set distance $dy
+  } elseif { $dy == 0 } {
+    set limit [expr { $layer == "M2" ? $along : $across }]
+    set distance $dx
+  } else {
+    set limit [expr { 0.020 * $units }]
+    set distance [expr { hypot($dx, $dy) }]
+  }
+  if { $distance < $limit } {
+    return [format "at %.3f um, under %.3f um, from" [expr { $distance / $units }] [expr { $limit / $units }]]
+  }
+  return ""
+}
+
+# nets to route, {name reason}, the listed nets first
+proc route_nets { } {
+  set nets {}
+  foreach line [split [read_file $::work/route_nets.txt] "\n"] {
+    if { $line != "" } {
+      dict set nets [lindex $line 0] [lindex $line 1]
+    }
+  }
+  return $nets
+}
+
+proc routable { net } {
+  return [expr { [$net getSigType] in { SIGNAL CLOCK } && ![$net isSpecial] }]
+}
+
+# rectangles of a cell's pins and obstructions on the layers below M3, {layer x1 y1 x2 y2 net pin}, where
+# net is empty for an obstruction or an unconnected pin, and pin for an obstruction
+proc cell_rectangles { inst } {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  if { $orient ni { R0 MX MY R180 } } {
+    error "[$inst getName] has orientation $orient"
+  }
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set iterm [$inst findITerm [$mterm getName]]
+    set owner [expr { [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName] }]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list $box $owner [$mterm getName]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend boxes [list $box "" ""]
+  }
+  set rectangles {}
+  foreach entry $boxes {
+    lassign $entry box owner pin
+    set layer [$box getTechLayer]
+    if { $layer == "NULL" || [$layer getName] ni { M1 V1 M2 } } {
+      continue
+    }
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if { $orient in { MY R180 } } {
+      lassign [list [expr { $width - $x2 }] [expr { $width - $x1 }]] x1 x2
+    }
+    if { $orient in { MX R180 } } {
+      lassign [list [expr { $height - $y2 }] [expr { $height - $y1 }]] y1 y2
+    }
+    lappend rectangles [list [$layer getName] [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }] $owner $pin]
+  }
+  return $rectangles
+}
+
+# The database as changed: its listed nets lose their wires, and so does every other net whose wire comes
+# within spacing of a pin or obstruction of a new cell, since that wire would stand against the cell as a
+# fixed shape. A cell counts as new when every signal pin that it connects is on a listed net. Every other
+# cell has a held net on a pin, so it was placed when the held wires were routed, and the start cells are
+# never moved.
+if { $step == "prepare" } {
+  read_db $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+
+  set listed {}
+  foreach line [split [read_file $::env(ECO_NETS)] "\n"] {
+    set name [string trim $line]
+    if { $name == "" } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "ECO_NETS lists $name, which is no net of $::env(ECO_INPUT)"
+    }
+    if { ![routable $net] } {
+      error "ECO_NETS lists $name, which is a [$net getSigType] net"
+    }
+    dict set listed $name $net
+  }
+  if { [dict size $listed] == 0 } {
+    error "ECO_NETS lists no net"
+  }
+  puts "nets listed: [dict size $listed]"
+  puts "nets written: [write_wires $::work/before.wires]"
+
+  # new cells and the held wires beside them
+  set reach [expr { int(round(0.036 * [$block getDbUnitsPerMicron])) }]
+  set bin [expr { 20 * $reach }]
+  set cells {}
+  foreach net [dict values $listed] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set new 1
+      foreach pin [$inst getITerms] {
+        set pin_net [$pin getNet]
+        if { $pin_net != "NULL" && [routable $pin_net] && ![dict exists $listed [$pin_net getName]] } {
+          set new 0
+        }
+      }
+      if { $new } {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+
+  # An access via on an M1 pin of a new cell sits where an M2 track crosses the pin, and its M2 enclosure
+  # reaches 0.014 um each side. A place counts as covered by a held wire on its track within the end-to-end
+  # spacing. In trial routes on a synthetic change, the router kept shorts through every iteration at pins
+  # with none of their places free, and at buffer outputs with three of twelve free, so the held wires over
+  # a pin with fewer than four free places are opened as well.
+  set tech [[ord::get_db] getTech]
+  set track_y [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+  set track_x [[$block findTrackGrid [$tech findLayer M1]] getGridX]
+  set enclosure [expr { int(round(0.014 * [$block getDbUnitsPerMicron])) }]
+  set half_width [expr { int(round(0.009 * [$block getDbUnitsPerMicron])) }]
+  set end_spacing [expr { int(round(0.031 * [$block getDbUnitsPerMicron])) }]
+  set shapes {}
+  set places {}
+  foreach inst [dict values $cells] {
+    foreach rectangle [cell_rectangles $inst] {
+      lassign $rectangle layer x1 y1 x2 y2 owner pin
+      set entries [list $layer [concat $rectangle [list [$inst getName]]]]
+      if { $layer == "M1" && $owner != "" } {
+        set columns {}
+        foreach x $track_x {
+          if { $x >= $x1 && $x <= $x2 } {
+            lappend columns $x
+          }
+        }
+        if { [llength $columns] == 0 } {
+          set columns [list [expr { ($x1 + $x2) / 2 }]]
+        }
+        foreach y $track_y {
+          if { $y < $y1 || $y > $y2 } {
+            continue
+          }
+          foreach x $columns {
+            set reach_x [expr { $enclosure + $end_spacing }]
+            set place [list access [expr { $x - $reach_x }] [expr { $y - $half_width }] [expr { $x + $reach_x }] [expr { $y + $half_width }] \
+              $owner $pin [$inst getName] "[$inst getName] $pin $x $y"]
+            lappend entries access $place
+            dict set places "[$inst getName] $pin" "$x $y" {}
+          }
+        }
+      }
+      foreach { key entry } $entries {
+        lassign $entry kind ex1 ey1 ex2 ey2
+        for { set i [expr { ($ex1 - $reach) / $bin }] } { $i <= ($ex2 + $reach) / $bin } { incr i } {
+          for { set j [expr { ($ey1 - $reach) / $bin }] } { $j <= ($ey2 + $reach) / $bin } { incr j } {
+            dict lappend shapes "$key $i $j" $entry
+          }
+        }
+      }
+    }
+  }
+  puts "new cells: [dict size $cells]"
+
+  set opened {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![routable $net] || [dict exists $listed $name] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set near 0
+    foreach rectangle [wire_rectangles $net] {
+      lassign $rectangle layer x1 y1 x2 y2
+      if { $layer ni { M1 V1 M2 } } {
+        continue
+      }
+      set nearby {}
+      for { set i [expr { $x1 / $bin }] } { $i <= $x2 / $bin } { incr i } {
+        for { set j [expr { $y1 / $bin }] } { $j <= $y2 / $bin } { incr j } {
+          foreach key [expr { $layer == "M2" ? {M2 access} : $layer }] {
+            if { [dict exists $shapes "$key $i $j"] } {
+              lappend nearby {*}[dict get $shapes "$key $i $j"]
+            }
+          }
+        }
+      }
+      foreach shape $nearby {
+        lassign $shape shape_layer sx1 sy1 sx2 sy2 owner pin inst place
+        if { $owner == $name } {
+          continue
+        }
+        if { $shape_layer == "access" } {
+          if { $x1 < $sx2 && $sx1 < $x2 && $y1 < $sy2 && $sy1 < $y2 } {
+            lassign $place place_inst place_pin x y
+            dict set places "$place_inst $place_pin" "$x $y" $name {}
+          }
+          continue
+        }
+        set gap [spacing_gap $layer [list $x1 $y1 $x2 $y2] [list $sx1 $sy1 $sx2 $sy2]]
+        if { $gap != "" } {
+          set pin [expr { $owner == "" ? "an obstruction or unconnected pin" : "a pin on $owner" }]
+          dict set opened $name "$layer $gap $pin of $inst"
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        break
+      }
+    }
+  }
+  set covered 0
+  dict for { key pin_places } $places {
+    set free 0
+    dict for { place blockers } $pin_places {
+      if { [dict size $blockers] == 0 } {
+        incr free
+      }
+    }
+    if { $free >= 4 } {
+      continue
+    }
+    incr covered
+    lassign $key inst pin
+    dict for { place blockers } $pin_places {
+      foreach name [dict keys $blockers] {
+        if { ![dict exists $opened $name] } {
+          dict set opened $name "M2 covers access places of pin $pin of $inst, which has $free free"
+        }
+      }
+    }
+  }
+  puts "new cell pins with fewer than four free access places: $covered"
+  puts "held nets opened: [dict size $opened]"
+
+  set lines {}
+  dict for { name net } $listed {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend lines [list $name listed]
+  }
+  dict for { name reason } $opened {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    lappend lines [list $name $reason]
+  }
+  write_file $::work/route_nets.txt "[join $lines \n]\n"
+  write_def $::work/scratch.def
+  exit
+}
+
+# The router moves the wires of nets that it reads as routed, so every net that keeps its wire becomes a
+# special net, with its shapes as special wires: the router then treats them as fixed, and never looks for
+# an access point on their pins, which is where DRT-1231 stopped the incremental routes. The conversion is
+# made on a database read from DEF, since on one read from the .odb it crashes (signoff help closing, ECOs).
+# The global router leaves the special wires out of its capacity, so the detailed router alone steers the
+# new nets around them.
+if { $step == "route" } {
+  read_technology
+  read_def $::work/scratch.def
+  set block [ord::get_db_block]
+  set_wire_models
+
+  # the global router takes the clock nets, and their layers, from the constraints
+  read_mode func
+  set nets [route_nets]
+
+  dict for { name reason } $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "$name is not in the DEF"
+    }
+    if { [$net getWire] != "NULL" } {
+      error "$name kept its wire in the DEF"
+    }
+  }
+  set held 0
+  foreach net [$block getNets] {
+    if { ![routable $net] || [dict exists $nets [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        error "[$net getName] has no wire and is not listed"
+      }
+      continue
+    }
+    set shapes [wire_shapes $net]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if { [lindex $shape 0] == "rect" } {
+        lassign $shape kind layer x1 y1 x2 y2
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+      } else {
+        lassign $shape kind via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+  }
+  puts "held nets made special: $held"
+  puts "nets to route: [dict size $nets]"
+
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  global_route -congestion_report_file $::work/congestion.rpt -verbose
+
+  file delete $::work/route_drc.rpt
+  detailed_route -output_drc $::work/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  puts "router violations $markers"
+  if { $markers > 0 } {
+    error "$markers router violations remain"
+  }
+
+  set channel [open $::work/routed.wires w]
+  set missing {}
+  dict for { name reason } $nets {
+    set net [$block findNet $name]
+    if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend missing $name
+    }
+    puts $channel [list $name [wire_text $net]]
+  }
+  close $channel
+  if { [llength $missing] > 0 } {
+    error "routed nets without a wire: [join $missing {, }]"
+  }
+  if { ![design_is_routed -verbose] } {
+    error "unrouted nets remain"
+  }
+  exit
+}
+
+# the routed nets' wires encoded again into the input database, which is otherwise left as it was read
+if { $step == "splice" } {
+  read_db $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+  set routed [read_wires $::work/routed.wires]
+  dict for { name text } $routed {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "routed net $name is not in $::env(ECO_INPUT)"
+    }
+    splice_wire $net $text
+    if { [wire_text $net] != $text } {
+      error "the wire of $name differs after encoding"
+    }
+  }
+  puts "wires spliced: [dict size $routed]"
+  if { ![design_is_routed -verbose] } {
+    error "unrouted nets remain"
+  }
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# Every net's wire in the written database against the input's. A net outside the route list must match
+# exactly, and a routed net must carry the router's wire.
+if { $step == "check" } {
+  read_db $::env(ECO_OUTPUT)
+  write_wires $::work/after.wires
+  set nets [route_nets]
+  set before [read_wires $::work/before.wires]
+  set after [read_wires $::work/after.wires]
+  set routed [read_wires $::work/routed.wires]
+  set held {}
+  set changed {}
+  foreach name [lsort [dict keys [dict merge $before $after]]] {
+    if { ![dict exists $before $name] || ![dict exists $after $name] } {
+      lappend changed "$name: [expr { [dict exists $before $name] ? "missing after the route" : "not in the input" }]"
+      continue
+    }
+    if { [dict exists $nets $name] } {
+      if { [dict get $after $name] != [dict get $routed $name] } {
+        lappend changed "$name: routed, but its wire is not the router's"
+      }
+      continue
+    }
+    lappend held [list $name [dict get $before $name]]
+    if { [dict get $before $name] != [dict get $after $name] } {
+      lappend changed "$name: wire differs and the net is not in the route list"
+    }
+  }
+  write_file $::work/held_before.wires "[join [lmap entry $held { list [lindex $entry 0] [dict get $before [lindex $entry 0]] }] \n]\n"
+  write_file $::work/held_after.wires "[join [lmap entry $held { list [lindex $entry 0] [dict get $after [lindex $entry 0]] }] \n]\n"
+  set hashes [lmap file { held_before held_after } { lindex [exec sha256sum $::work/$file.wires] 0 }]
+  set lines [list "nets compared: [dict size $before] before, [dict size $after] after" \
+    "held nets: [llength $held], decoded wires sha256 [lindex $hashes 0] before and [lindex $hashes 1] after" \
+    "nets that differ from the input or from the router: [llength $changed]"]
+  write_file $::work/compare.txt "[join [concat $lines $changed] \n]\n"
+  puts [join [concat $lines [lrange $changed 0 19]] "\n"]
+  if { [llength $changed] > 0 || [lindex $hashes 0] != [lindex $hashes 1] } {
+    error "[llength $changed] nets differ from $::env(ECO_INPUT) or from the router, see $::work/compare.txt"
+  }
+  exit
+}
+
+if { $step != "all" } {
+  error "unknown ECO_ROUTE_STEP $step"
+}
+
+# Each step is an openroad session of its own: the router keeps its own copy of the design between calls,
+# and the route session holds a database built from DEF that must never be written back.
+proc session { name } {
+  set ::env(ECO_ROUTE_STEP) $name
+  set failed [catch {
+    exec /usr/bin/time -f "%e %M" -o $::work/$name.time \
+      openroad -no_init -no_splash -threads $::threads -exit [info script] > $::work/$name.log 2>@1
+  } message]
+  lassign [lindex [split [string trim [read_file $::work/$name.time]] "\n"] end] seconds kilobytes
+  lappend ::sessions [format "%-8s %8.0f s %7.1f GB" $name $seconds [expr { $kilobytes / 1048576.0 }]]
+  if { $failed } {
+    write_report
+    error "$name session failed, see $::work/$name.log"
+  }
+}
+
+proc write_report { } {
+  set lines [list "input $::env(ECO_INPUT)" "output $::env(ECO_OUTPUT)" "nets listed in $::env(ECO_NETS)"]
+  if { [file exists $::work/route_nets.txt] } {
+    set nets [route_nets]
+    set listed [lmap { name reason } $nets { expr { $reason == "listed" ? $name : [continue] } }]
+    set opened [lmap { name reason } $nets { expr { $reason == "listed" ? [continue] : "$name: $reason" } }]
+    lappend lines "" "nets routed: [dict size $nets] ([llength $listed] listed, [llength $opened] other nets opened)"
+    lappend lines {*}[lmap name $listed { string cat "  " $name }]
+    lappend lines "" "other nets whose wires changed: [llength $opened]" {*}[lmap line $opened { string cat "  " $line }]
+  }
+  lappend lines "" "sessions (time, peak memory)" {*}[lmap line $::sessions { string cat "  " $line }]
+  if { [file exists $::work/prepare.log] } {
+    foreach line [split [read_file $::work/prepare.log] "\n"] {
+      if { [regexp {^(new cells|held nets opened): } $line] } {
+        lappend lines $line
+      }
+    }
+  }
+  if { [file exists $::work/route.log] } {
+    set log [read_file $::work/route.log]
+    set iterations [regexp -all -inline {Start (\d+)\S* [a-z ]*iteration} $log]
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    lappend lines "" "router markers after each iteration"
+    foreach { match iteration } $iterations { count_match count } $counts {
+      lappend lines "  iteration $iteration: $count"
+    }
+    foreach pattern { {held nets made special: \d+} {router violations \d+} {\[INFO GRT-\d+\] Total wirelength[^\n]*} } {
+      set found [regexp -inline $pattern $log]
+      if { $found != "" } {
+        lappend lines [lindex $found 0]
+      }
+    }
+  }
+  if { [file exists $::work/compare.txt] && [file exists $::work/check.time] } {
+    lappend lines "" "wire comparison against the input" {*}[lmap line [split [string trim [read_file $::work/compare.txt]] "\n"] { string cat "  " $line }]
+  }
+  write_file $::env(ECO_REPORT) "[join $lines \n]\n"
+}
+
+file mkdir $work
+file delete -force {*}[glob -nocomplain $work/*] $::env(ECO_OUTPUT)
+set sessions {}
+set start [clock seconds]
+foreach name { prepare route splice check } {
+  session $name
+}
+lappend sessions [format "%-8s %8d s" total [expr { [clock seconds] - $start }]]
+write_report
+puts [read_file $::env(ECO_REPORT)]
