@@ -130,8 +130,34 @@ $(ECO_RESULTS)/12_repaired.odb: $(ECO_STAMPS)/repair
 
 # the changed nets routed with every other wire held as it was
 $(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(NUM_CORES) $(OPENROAD_VERSION))
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt eco/route_opened.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(NUM_CORES) $(OPENROAD_VERSION))
+
+# Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason.
+ECO_ROUTE_ITERATIONS = 20
 
 $(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
-	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_repaired.odb ECO_NETS=$(ECO_RESULTS)/12_repaired_nets.txt \
-	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES),eco/route.tcl)
+	{ cat $(ECO_RESULTS)/12_repaired_nets.txt; cut -d' ' -f1 eco/route_opened.txt; } | sort -u > $(ECO_RESULTS)/12_route_nets.txt
+	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_repaired.odb ECO_NETS=$(ECO_RESULTS)/12_route_nets.txt \
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),eco/route.tcl)
+
+# From the route on, release 1.0's own stages run unchanged in the ECO's build folder: stage 11 times both
+# modes at every corner from its own extraction and mends a miss, then fill, GDS, views and their reading.
+# The routed ECO database stands there as results/10_route.odb, which make is told never to rebuild.
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_RESULTS)/10_route.odb: $(ECO_RESULTS)/12_routed.odb
+	cp $< $@.new
+	mv $@.new $@
+endif
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_RESULTS)/10_route.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_BUILD)/platform.tcl $(ECO_BUILD)/backend_platform.tcl
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/10_route.odb handoff
+
+# The [frozen] table of the ECO's sign-off names the cells that the patch removes and the flip-flops that it
+# adds, and is committed; the build writes it again and fails when the committed one differs.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS)/patch.json
+	$(ECO_PYTHON) eco/frozen.py --patch $< --start $(ECO_START) --out $(ECO_REPORTS)/sce_eco.frozen.toml
+	cmp $(ECO_REPORTS)/sce_eco.frozen.toml signoff/sce_eco.frozen.toml || \
+	  { echo "signoff/sce_eco.frozen.toml differs from the patch's; write it with eco/frozen.py"; exit 1; }

@@ -363,7 +363,9 @@ if { $step == "route" } {
   global_route -congestion_report_file $::work/congestion.rpt -verbose
 
   file delete $::work/route_drc.rpt
-  detailed_route -output_drc $::work/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+  # A marker that stands for ten passes stands for good, so the route stops there rather than after 64.
+  detailed_route -output_drc $::work/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   set markers [drt::detailed_route_num_drvs]
   puts "router violations $markers"
   if { $markers > 0 } {

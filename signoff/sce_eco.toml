@@ -1,4 +1,4 @@
-include = "signoff/sce.limits.toml"
+include = ["signoff/sce.limits.toml", "signoff/sce_eco.frozen.toml"]
 design = "eco/design.json"
 
 # cfg_clk is core_clk divided by two outside the block, edge-aligned, and timed with it
@@ -59,3 +59,26 @@ reason = "every response is OKAY"
 [power]
 workload = "test=workload"
 mode = "func"
+
+# The ECO keeps every start cell in place and in size. It adds the patch's 312 cells (8 of them flip-flops)
+# and what its repair needs, planned at 88 at most, and removes the patch's 170. It reroutes the nets whose
+# pins changed (483 after the repair) and the held nets listed in eco/route_opened.txt, planned at 20 at most.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 170
+
+[[goal]]
+figure = "nets_rerouted"
+max = 503
