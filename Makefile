@@ -163,9 +163,10 @@ ci:
 	python3 -m pytest -q model
 	$(MAKE) eco-ci
 
-# every result from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv from the run.
+# every result from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks,
+# for release 1.0 and then for the release 1.1 ECO on its database (eco/eco.mk). Each step runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv from
+# release 1.0's run.
 SIGNOFF_FLAGS ?=
 FINAL = $(RESULTS)/final.odb
 
@@ -180,6 +181,7 @@ signoff:
 	SPEF=$(RESULTS)/final.spef checks/power/run.sh || status=1; \
 	ODB=$(FINAL) openroad -no_init -no_splash -exit checks/slvt_share.tcl || status=1; \
 	$(MAKE) check-placed PLACED=$(FINAL) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Further draws of sign-off's DRC windows, one folder a seed, and the share of the die that the windows judged

@@ -161,3 +161,22 @@ eco-frozen: $(ECO_RESULTS)/patch.json
 	$(ECO_PYTHON) eco/frozen.py --patch $< --start $(ECO_START) --out $(ECO_REPORTS)/sce_eco.frozen.toml
 	cmp $(ECO_REPORTS)/sce_eco.frozen.toml signoff/sce_eco.frozen.toml || \
 	  { echo "signoff/sce_eco.frozen.toml differs from the patch's; write it with eco/frozen.py"; exit 1; }
+
+# The ECO's sign-off and every own check on its build, as release 1.0's target runs them on its own.
+ECO_FINAL = $(ECO_RESULTS)/final.odb
+ECO_SIGNOFF_FLAGS ?=
+
+.PHONY: eco-signoff
+eco-signoff:
+	@mkdir -p build/signoff
+	@status=0; \
+	$(MAKE) eco-frozen eco-handoff || status=1; \
+	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out build/signoff/sce_eco || status=1; \
+	ODB=$(ECO_FINAL) CHAINS=$(ECO_REPORTS)/scan_chains.txt checks/scan_shift/run.sh || status=1; \
+	RTL=$(ECO_SRC)/rtl checks/xprop/run.sh || status=1; \
+	RTL=$(ECO_SRC)/rtl checks/latency/run.sh || status=1; \
+	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef TB=$(ECO_SRC)/tb/sce_tb.sv checks/power/run.sh || status=1; \
+	ODB=$(ECO_FINAL) openroad -no_init -no_splash -exit checks/slvt_share.tcl || status=1; \
+	$(MAKE) check-placed PLACED=$(ECO_FINAL) || status=1; \
+	$(MAKE) lockstep || status=1; \
+	exit $$status

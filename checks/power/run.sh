@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: checks/power/run.sh [limit], with ODB=database and SPEF=its parasitics (optional) to measure another layout,
-# and WORKLOAD=the bench's plusargs of the run that gives the windows
+# WORKLOAD=the bench's plusargs of the run that gives the windows, and TB=the bench of another release
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 odb=${ODB:-$root/build/flow/results/final.odb}
@@ -9,6 +9,7 @@ limit=${1:-15}
 period=${PERIOD_NS:-0.941}
 seed=${SEED:-1}
 workload=${WORKLOAD:-+test=workload}
+bench=${TB:-$root/tb/sce_tb.sv}
 build=$root/build/checks/power
 here=$root/checks/power
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
@@ -25,7 +26,7 @@ done
 
 # the scan shift simulation's cell models: the kit's combinational ones read in place, and its own sequential ones
 cells="$kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_OA_RVT_TT_201020.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-sources="$here/sce_power_top.sv $root/tb/sce_tb.sv $root/checks/scan_shift/sequential_cells.v $root/tb/fakeram_256x128.v $cells"
+sources="$here/sce_power_top.sv $bench $root/checks/scan_shift/sequential_cells.v $root/tb/fakeram_256x128.v $cells"
 for file in $odb $sdc $here/power.tcl $root/checks/scan_shift/netlist.tcl $sources; do
   [ -f $file ] || fail "missing $file"
 done
