@@ -149,10 +149,25 @@ $(ECO_RESULTS)/10_route.odb: $(ECO_RESULTS)/12_routed.odb
 	mv $@.new $@
 endif
 
+# Release 1.0's handoff target calls make again for the resolved SDC, and that call would not keep the routed
+# database old, so its steps are spelled out here, each call told to keep it.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/10_route.odb
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+ECO_VIEWS = $(ECO_BUILD)/views
+
 .PHONY: eco-handoff
 eco-handoff: $(ECO_RESULTS)/10_route.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_BUILD)/platform.tcl $(ECO_BUILD)/backend_platform.tcl
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/10_route.odb handoff
+	$(ECO_MAKE) $(ECO_BUILD)/platform.tcl $(ECO_BUILD)/backend_platform.tcl
+	$(ECO_MAKE) gds views
+	$(ECO_MAKE) -j $(HANDOFF_JOBS) resolved-sdc
+	@mkdir -p $(ECO_HANDOFF)
+	rm -f $(ECO_HANDOFF)/final.spef
+	cp $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v $(ECO_VIEWS)/sce.lef $(ECO_HANDOFF)/
+	cp $(foreach corner,$(CORNERS),$(ECO_VIEWS)/sce_$(corner).lib) $(ECO_HANDOFF)/
+	for corner in $(CORNERS); do cp $(ECO_RESULTS)/final.spef $(ECO_HANDOFF)/sce_$$corner.spef; done
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(foreach run,$(RESOLVED),$(ECO_VIEWS)/sce_$(run).sdc) $(ECO_HANDOFF)/
+	$(ECO_MAKE) -j $(HANDOFF_JOBS) read-views
+	ls -l $(ECO_HANDOFF)
 
 # The [frozen] table of the ECO's sign-off names the cells that the patch removes and the flip-flops that it
 # adds, and is committed; the build writes it again and fails when the committed one differs.
@@ -170,7 +185,7 @@ ECO_SIGNOFF_FLAGS ?=
 eco-signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) eco-frozen eco-handoff || status=1; \
+	$(MAKE) eco-frozen eco-handoff eco-image || status=1; \
 	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out build/signoff/sce_eco || status=1; \
 	ODB=$(ECO_FINAL) CHAINS=$(ECO_REPORTS)/scan_chains.txt checks/scan_shift/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/xprop/run.sh || status=1; \
@@ -180,3 +195,15 @@ eco-signoff:
 	$(MAKE) check-placed PLACED=$(ECO_FINAL) || status=1; \
 	$(MAKE) lockstep || status=1; \
 	exit $$status
+
+# the routed ECO with the cells that it added marked
+.PHONY: eco-image
+eco-image: $(ECO_REPORTS)/eco_final.png
+
+$(ECO_REPORTS)/eco_final.png: $(ECO_FINAL) eco/image.tcl
+	rm -f $@
+	env $(COMMON_SETTINGS) RESULTS=$(ECO_RESULTS) ECO_START_CELLS=$(ECO_RESULTS)/start_locations.json ECO_IMAGE=$@ \
+	  PLATFORM_SETTINGS=$(BUILD)/platform.tcl QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui eco/image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
+	grep "^cells marked" $(ECO_LOGS)/eco_image.log
+	test -s $@

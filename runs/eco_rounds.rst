@@ -1,0 +1,168 @@
+Release 1.1 ECO, first runs
+===========================
+
+Release 1.1 adds the ROUNDS field (a shard of 2^n rows) to release 1.0 as a functional ECO on its routed and repaired database before fill, results/11_eco.odb.
+The runs below were made on eight threads in a copy of the release run's build folder (hard links to its files, so that release 1.0's stages were up to date and did not run), with the ECO's scripts of commits 0ea5b6a to 03a1f75 and the working tree after them.
+They reach a routed, extracted and timed ECO database; the final stage, the views and the ECO's sign-off follow in the section on sign-off below.
+
+The patch
+---------
+
+make eco-synth synthesizes the patched RTL (build/eco/src/rtl) exactly as release 1.0's was, in a build folder of its own, and links it flat with OpenROAD's names.
+eco/patch.py then compares that netlist with the start database's, register by register.
+Registers keep their synthesized names in both, so every register, input port and bank output of both netlists is a source with the same random values (8,192 samples, drawn with biases from 1/32 to 31/32), and each register's next state is compared on them.
+
+.. code-block:: text
+
+   registers changed by samples: 48, by proof of the other 513: 6
+   samples from counterexamples: 14 models, 112 samples
+   rectification: u_seq/_1013_ by new u_seq/_1005_ fixes 16 registers
+   rectification: u_seq/_0917_ by new u_seq/_1072_ for 2 registers did not prove
+   rectification: u_seq/_0955_ by new u_seq/_1072_ fixes 2 registers
+   rectification: 2 nets take a new function, fixing 18 registers; 36 take a new cone
+   reuse pass 0: 75 nets proved, 0 rejected
+   registers changed 36, new 8; cells added 304 and 8 flip-flops, removed 170; nets changed 607
+
+The samples alone missed six registers (phase[0], evaluate_active, evaluate_step[0] and [5] among them), whose next state differs only where the step count equals the span of the round, so every register of the three units that the RTL change touches (u_seq, u_loader, u_regs) that the samples find equal is also proved equal with Yosys, and the six were found that way.
+Each proof's counterexamples then join the samples.
+
+The patch is as small as the change allows in this sense: a register whose next state is the same keeps every cell of its cone, and the units that the RTL change does not reach keep every cell.
+Of the 54 changed registers, 18 are mended by giving two existing nets of their cones a new function (rectification), which keeps release 1.0's cells on every path from an input port, and the other 36 take the new netlist's cone, cell by cell, back to the first nets that already carry the same function (75 existing nets reused).
+Every reuse and every rectification is proved before it is kept; the rejected rectification above failed its proof.
+Cells left without a load are removed: 159 in u_seq, u_loader and u_regs, and 11 hold buffers on the inputs that only they read.
+The 8 new registers (ROUNDS in u_regs and the sequencer's copy of n) are SDFHx1_ASAP7_75t_L, with their enable made in logic.
+
+.. list-table:: patch
+   :header-rows: 1
+
+   * - unit
+     - cells added
+     - cells removed
+   * - u_seq
+     - 140 and 4 flip-flops
+     - 85
+   * - u_loader
+     - 115
+     - 54
+   * - u_regs
+     - 49 and 4 flip-flops
+     - 20
+   * - top (input hold buffers)
+     - 0
+     - 11
+
+eco/apply.tcl applies the patch to the start database, places each new cell at the mean place of the cells that it connects to, and legalizes them with every start cell locked and one free site on each side (191.7 um of displacement in all).
+Each new flip-flop takes the clock leaf, scan enable and chain of the nearest ungated flip-flop of its domain, since the root gates are shut in idle, where the start and the field's capture happen:
+
+.. code-block:: text
+
+   u_regs/rounds[0..3]  chain 7, clknet_1_1__leaf_cfg_clk_regs, after u_regs/start_request
+   u_seq/rounds[0]      chain 1, clknet_4_6_0_core_clk_regs, after u_seq/round[1]
+   u_seq/rounds[1]      chain 1, clknet_4_13_0_core_clk_regs, after u_seq/accumulate
+   u_seq/rounds[2]      chain 1, clknet_4_12_0_core_clk_regs, after u_seq/evaluate_step[3]
+   u_seq/rounds[3]      chain 1, clknet_4_12_0_core_clk_regs, after u_seq/evaluate_step[2]
+
+eco/check_patch.py proves the placed database's netlist against the patched RTL's at every register of the three units and wherever a new cell reaches: ``PATCH PROVED 569 registers``.
+It was seen to fail on a wrong patch: before the six hidden registers were found, it reported 22 registers differing.
+
+Two earlier forms of the patch were tried and dropped, each on the placement estimate at SS (release 1.0's database reads +35.1 ps there):
+
+- Every changed register took the new netlist's cone, and new loads on an input port went on the port's own net.
+  ld_valid's port net rose from 2.7 to 23.8 fF and its first buffer from 10.7 to 71.4 ps, and setup read -182 ps before and -57.7 ps after repairing the new cells.
+  New loads now go on a buffered copy of the port, nearest the load.
+- A Shannon expansion on ld_valid, the latest input, gave 889 new cells and -246 ps, since the cofactors, synthesized afresh, put res_ready as deep as ld_valid had been.
+
+The patch that stands reads -29.5 ps before repair and, with the new cells alone sized, +22.3 ps.
+
+Repair before the route
+-----------------------
+
+eco/repair.tcl repairs the new cells alone on the placement estimate at SS and FF, with func and scan_en free as the flow's own stages do, and every start cell held.
+Hold buffers ahead of the start cells on a path from an input port need a start net, so hold repair may buffer any net, and the stage fails if a start cell changes its master (none did; the guard was seen to fail on a copy of the script that swapped one start inverter to another flavour).
+
+.. code-block:: text
+
+   corner    setup_wns  setup_tns   hold_wns   hold_tns      (before repair)
+   slow          -50.0     -132.2      -13.3      -38.1
+   fast          193.1        0.0      -16.3      -96.8
+   corner    setup_wns  setup_tns   hold_wns   hold_tns      (after repair)
+   slow           28.6        0.0       22.6        0.0
+   fast          200.9        0.0       10.1        0.0
+   cells added by the repair: 32, new cells in all: 344
+   nets to route: 483
+
+The route
+---------
+
+eco/route.tcl routes the 483 nets whose pins changed and leaves every other wire as it was.
+In a scratch session read from the DEF, every other net becomes a special net whose wires, vias and patches are fixed special wiring, so that the router neither rips them up nor looks for access points on their pins; the routed nets' wires are then written back into the database, and every net's decoded wire is compared before and after.
+This is the cause of the DRT-1231 stops of release 1.0's ECO stage mended: a worker took a pin that an untouched wire reached on the M2 strap of SDFHx1_ASAP7_75t_L and found no access point there, and with every untouched net held no routed net keeps a partial wire, and no held net is routed.
+The 373 M1 and M2 spacing markers that stood after every first pass of those routes were located on an unchanged copy of 11_eco.odb (``detailed_route -droute_end_iter 1``, 2,139 s, 28.6 GB): 293 markers, 127 on M1 and 166 on M2, all at clock tree cells (BUFx12_ASAP7_75t_L 208, BUFx4 50, ICGx1 25, BUFx6f 10), 74 of the 88 named nets clock nets with the tree's double-spacing rule.
+The wires there meet the technology's 0.018 um spacing but not the rule's 0.036 um, so they are markers of the clock rule, not of the technology, and a route that holds those nets never sees them.
+
+A held net is opened after all where its M2 wire breaks spacing with a new cell's shapes or covers the access places of a new cell's pin that has fewer than four free: 124 nets, each listed with its reason in the stage's report.
+The first route stopped with one short between the new net u_loader/eco_net160 and the held net u_tree/u_mul_b/_05745_, which stood for 30 passes, so that net is opened too (eco/route_opened.txt, with its reason), and the route stops after 20 passes (ECO_ROUTE_ITERATIONS).
+
+.. code-block:: text
+
+   nets routed: 608 (484 listed, 124 other nets opened)
+   router markers after each iteration: 756, 78, 47, 1, 1, 0
+   prepare 101 s 0.5 GB, route 581 s 11.9 GB, splice 3 s, check 26 s, total 713 s
+   held nets: 67822, decoded wires sha256 58c497e5... before and 58c497e5... after
+   nets that differ from the input or from the router: 0
+
+The route takes 713 s and 11.9 GB, against 3,081 s and about 30 GB for release 1.0's route of the whole block.
+The comparison was seen to fail, in the script's trials on a synthetic change of 84 cells, on a database with one held net's first segment moved one M2 track, and on a routed net whose wire was not the router's.
+
+Timing of the routed ECO
+------------------------
+
+Release 1.0's stage 11 (flow/eco.tcl, unchanged) runs in the ECO's build folder on the routed ECO database: extraction with OpenRCX, then each mode at each corner in a session of its own.
+
+.. list-table:: slack from the extraction, ps
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, release 1.0
+     - setup, ECO
+     - hold, release 1.0
+     - hold, ECO
+   * - func
+     - SS
+     - +23.8
+     - +3.0
+     - +6.1
+     - +4.8
+   * - func
+     - TT
+     - +140.7
+     - +120.8
+     - +9.7
+     - +9.1
+   * - func
+     - FF
+     - +199.6
+     - +177.1
+     - +4.8
+     - +4.9
+   * - shift
+     - SS
+     - +893.0
+     - +892.6
+     - +6.1
+     - +30.5
+
+The worst setup path at SS ends at u_loader/count[2], whose new cone loads the count with its start value from ROUNDS.
+No mode or corner misses sign-off's bars, so stage 11 passes the database through unchanged and no second route runs.
+
+Spare cells
+-----------
+
+Release 1.0 has no spare cells, so this change could not be made in metal alone.
+A metal-only version of this patch would have needed these cells placed as spares (by function, any drive strength), 312 in all before repair: AO21 37, INV 36, AND2 23, OR3 21, NAND2 20, BUF 16, NOR2 15, XNOR2 15, AND3 14, OA21 11, OR4 11, OA211 11, OR2 10, AOI21 8, AO22 8, AO32 8, SDFH 8, AND4 6, OAI22 4, OAI21 4, AOI22 4, MAJ 4, XOR2 3, AOI221 2, OR5 2, AOI211 2, OA22 2, and one each of NOR3, AO211, OA33, AND5, AO221, OA31 and AO31, all within about 50 um of the die's centre, where the loader's count and the sequencer stand.
+
+Not run or not checked
+----------------------
+
+- These runs used a copy of the release run's build, not a clean checkout; `make signoff` of the 1.1 commit from an empty build folder has not run.

@@ -12,11 +12,17 @@ The placed block with its units coloured is doc/images/sce_placed.png (runs/plac
 
 ## Status
 
-Release 1.0 is commit b6da4d9.
-`make signoff` on a clean checkout of it, with an empty build folder, ended in SIGNOFF PASS (29 checks passed, among them the record check against runs/signoff.csv; 5 with nothing to judge), with every own check passing and make exiting 0, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS as well, with nothing open.
+Release 1.0 is commit b6da4d9, and it is the release: release 1.1 is not yet signed off.
+
+Release 1.1 adds the ROUNDS register (offset 0x18), which sets a shard of 2^n rows for n from 1 to 9 (reset value 9, at which the block behaves as release 1.0 cycle by cycle), as a functional ECO on release 1.0's routed database (runs/eco_rounds.rst).
+Release 1.0's RTL, bench, model and flow stay as they are, so `make` still builds release 1.0; the change to the RTL, the bench and the model is eco/rounds.patch, which make applies to a copy in build/eco/src, and the ECO's scripts, its lockstep bench and its sign-off configuration (signoff/sce_eco.toml) are in eco/ and signoff/.
+Closed for release 1.1: the RTL change, the bench (every n against the model, back-pressure, a change of n, writes while busy and out of range), the model, the lockstep bench against release 1.0 at n = 9, the documents, and the ECO's function sign-off in CI (lock, design, bench, coverage 100%, mutants 30/30 and 19/20); the netlist patch, proved register by register against the patched RTL, its placement with every start cell locked, its repair, and the route of the changed nets with every other wire held (713 s, against 3,081 s for release 1.0's route of the whole block); the routed ECO meets setup and hold at every corner from its extraction (+3.0 ps setup and +4.8 ps hold at SS).
+Open for release 1.1: the ECO's final stage, hand-off views and sign-off, and one `make signoff` of the release commit from a clean checkout.
+
+For release 1.0, `make signoff` on a clean checkout of b6da4d9, with an empty build folder, ended in SIGNOFF PASS (29 checks passed, among them the record check against runs/signoff.csv; 5 with nothing to judge), with every own check passing and make exiting 0, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS as well, with nothing open.
 Its record is runs/release_1_0.rst, and the figures below come from that run.
 The release run rebuilt the design of the third full pass's last run (commit 94a817a, runs/full_third.rst): the same synthesized netlist, every stage report the same but for run times, and a GDS that KLayout's strmcmp finds equal, so the figures equal that pass's.
-The commits after b6da4d9 add the release record and a window map in flow/drc_windows.py, and change no stage.
+The commits after b6da4d9 add the release record, a window map in flow/drc_windows.py and release 1.1's eco/ and signoff/sce_eco.toml, and change no stage of release 1.0 (checks/power/run.sh takes another bench by TB=, and its default is release 1.0's).
 The RTL is that of commit 89af292 with the bank assertion moved into sce at 03e55dc, which synthesis removes, and the outline (211.68 um square) is a locked limit.
 This is a single flat level, so there is no flat timing across a hierarchy to check.
 
@@ -68,13 +74,16 @@ The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the
 ## Use
 
 `make ci` is the test command.
-It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement, `signoff run --early` on the placed database, flow/check_placed.tcl and the model's tests (`python3 -m pytest -q model`), in about 20 minutes on eight threads.
+It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement, `signoff run --early` on the placed database, flow/check_placed.tcl and the model's tests (`python3 -m pytest -q model`), and then `make eco-ci`: the same function sign-off of release 1.1 on the patched copy (signoff/sce_eco.toml), the lockstep bench (`make lockstep`) and the patched model's tests, in about 30 minutes on eight threads.
+The ECO's own database starts from release 1.0's routed one, which CI does not build, so CI runs no `--early` on the ECO.
 `make` builds the final database and gathers the hand-off views (GDS, LEF, Liberty and SPEF per corner, the netlist, and the SDC of each mode, as written and resolved at each corner) in build/flow/handoff/, reads each once with the tool that the top uses on it, and records what was read in build/flow/handoff/read_views.txt. Each stage is redone only when the content of its inputs changes.
 `make signoff` rebuilds everything from a clean checkout, runs the whole sign-off and the own checks (scan shift, four-state outputs, latency, idle power ratio, SLVT share, placement targets), writes the reports of the estimates against the extraction (`make correlation`) and of the hold buffers by cause (`make hold-buffers`), and fails if any of them does.
 The post-route ECO stage (flow/eco.tcl) runs on every build: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, which leave the wires alone, then by buffers and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
 `make drc-draws` runs further seeded draws of sign-off's DRC and counts the share of the die's windows that the draws judged (flow/drc_windows.py).
 A function or metal-only change goes through the same stage, with its edits listed in ECO_EDITS.
 In the release run, on eight threads from an empty build folder, synthesis to detailed route took 77 min (detailed route 46 min), the ECO stage 59 min (its route of the whole block 51 min), and the final stage, views and their reading, reports and the sign-off command 61 min (the sign-off command 25 min); the own checks then took 19 min.
+
+`make eco-signoff` builds and signs off release 1.1 on release 1.0's build: the patched RTL's synthesis, the patch and its proof, placement, repair and route (stage 12, eco/eco.mk), then release 1.0's own stage 11, final stage and views in build/eco/flow, the sign-off command on signoff/sce_eco.toml and every own check on that build; `make signoff` runs it after release 1.0's sign-off.
 
 | folder | contents |
 |---|---|
@@ -85,6 +94,7 @@ In the release run, on eight threads from an empty build folder, synthesis to de
 | flow/ | ORFS synthesis settings and the own Tcl stages to GDS |
 | checks/ | the project's own checks |
 | signoff/ | the sign-off configuration and the locked limits (a pending list only while something is open) |
+| eco/ | release 1.1: the patch of the RTL, bench and model, the ECO's scripts and its lockstep bench |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
