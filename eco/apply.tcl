@@ -156,8 +156,33 @@ set places {}
 foreach inst $added {
   dict set places $inst $start_place
 }
+
+# an input buffer of the patch stands beside its pin, where it drives the wire into the block itself
+set core [$block getCoreArea]
+set pinned {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] != "INPUT" || $net == "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000) }]
+        set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000) }]
+        dict set places $inst [list $x $y]
+        dict set pinned $inst 1
+      }
+    }
+  }
+}
+
 for { set pass 0 } { $pass < 20 } { incr pass } {
   foreach inst $added {
+    if { [dict exists $pinned $inst] } {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0

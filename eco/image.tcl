@@ -1,10 +1,9 @@
-# the routed ECO as release 1.0's picture draws it, with the cells that the ECO added highlighted
+# The routed ECO with the cells that it added highlighted. The wires of the whole block would hide them, so
+# only M1 and the cells are drawn.
 read_db $::env(RESULTS)/final.odb
 set block [ord::get_db_block]
-gui::set_display_controls "Layers/*" visible true
-foreach layer { M8 M9 V7 V8 } {
-  gui::set_display_controls "Layers/$layer" visible false
-}
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M1" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
@@ -19,9 +18,9 @@ foreach inst [$block getInsts] {
   if { [dict exists $start [string map {\\ {}} [$inst getName]]] || [[$inst getMaster] getType] != "CORE" } {
     continue
   }
-  regsub -all {[][$^.*+?(){}|\\]} [$inst getName] {\\&} pattern
-  select -type Inst -name "^$pattern\$" -highlight 0
-  incr marked
+  # select takes a glob on the name without its escapes
+  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} [string map {\\ {}} [$inst getName]]]
+  incr marked [select -type Inst -name $pattern -highlight 3]
 }
 puts "cells marked: $marked"
 

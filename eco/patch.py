@@ -486,6 +486,7 @@ class Patch:
         self.count = 0
         self.verdicts = {}
         self.used = set()
+        self.input_buffers = {}
         for net, value in start_sim.values.items():
             if net in start.driver and self.reusable(net, value):
                 self.index[value].append(net)
@@ -561,10 +562,22 @@ class Patch:
         return result
 
     def port_net(self, key, value, support, near):
-        # a new load goes on a buffered copy of an input port, never on the port's own net
+        # A new load goes on a buffered copy of an input port, never on the port's own net. A port that had no
+        # load gets an input buffer of its own.
         port = self.source_nets[key]
         copies = [n for n in self.index.get(value, []) if n != port and self.start_support.of(n) == support]
-        return self.nearest(copies, near) if copies else port
+        if copies:
+            return self.nearest(copies, near)
+        if port not in self.input_buffers:
+            name = self.new_name("", "input")
+            output = self.new_name("", "net")
+            self.add_cell(name, "BUFx2_ASAP7_75t_R", {"A": port, "Y": output})
+            self.add_net(output, value)
+            self.start_sim.values[output] = value
+            self.start_support.extra[output] = support
+            self.index[value].append(output)
+            self.input_buffers[port] = output
+        return self.input_buffers[port]
 
     def reusable_new(self, net, value):
         # a constant sample needs a tie cell, not a net that happened to stay constant
@@ -1009,6 +1022,11 @@ def main():
                 position += 1
         start_sim = Simulator(start, {net: words[key] for net, key in start_sources.items()}, constants_of(start, fixed))
         new_sim = Simulator(new, {net: words[key] for net, key in new_sources.items()}, constants_of(new, fixed))
+        # every endpoint's cone is simulated again, so that each of its nets can stand for a new one
+        for key in start_endpoints:
+            next_state(start_sim, start_endpoints[key], words.get(key, 0))
+        for key in new_endpoints:
+            next_state(new_sim, new_endpoints[key], words.get(key, 0))
         print(f"samples from counterexamples: {len(models)} models, {position} samples")
 
     # rectification first; registers that it leaves open take the new netlist's cone

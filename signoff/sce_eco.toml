@@ -60,9 +60,10 @@ reason = "every response is OKAY"
 workload = "test=workload"
 mode = "func"
 
-# The ECO keeps every start cell in place and in size. It adds the patch's 312 cells (8 of them flip-flops)
-# and what its repair needs, planned at 88 at most, and removes the patch's 170. It reroutes the nets whose
-# pins changed (483 after the repair) and the held nets listed in eco/route_opened.txt, planned at 20 at most.
+# The ECO keeps every start cell in place and in size. It adds the patch's cells (302 and 8 flip-flops) and
+# what its repair needs, planned at 90 at most, and removes the patch's (154). It reroutes the nets whose
+# pins the patch changes (595, 154 of them emptied and removed), those of the repair's cells (about 30), and
+# the held nets that the route opens where their wires cover a new cell's pin, planned at 175 at most.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -77,8 +78,8 @@ max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 170
+max = 154
 
 [[goal]]
 figure = "nets_rerouted"
-max = 503
+max = 800
