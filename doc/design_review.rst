@@ -76,12 +76,12 @@ The plan of the change was then fixed as below.
      - ROUNDS = 1, then START. A flip-flop that captures n behind a root clock gate never takes it, since both root-gate enables are 0 in idle, where the start is taken; the loader then waits for 1,024 beats while the top sends 4. On cfg_clk, a flip-flop behind an inferred gate loses ROUNDS writes.
      - serious
      - New flip-flops take their clock from an ungated leaf of their domain, with any enable in logic.
-     - eco/apply.tcl picks the leaf and its report lists each new flip-flop's clock net; the bench's n = 1 and change-of-n runs (``+test=rounds_all``) on the routed netlist (gatesim) and equiv; not yet run on a routed 1.1 database
+     - eco/apply.tcl picks the leaf and its report lists each new flip-flop's clock net; the bench's n = 1 and change-of-n runs (``+test=rounds_all``) on the routed netlist (gatesim) and equiv, both passed in the first ECO sign-off (runs/eco_rounds.rst)
    * - C2
      - The final stage fills every row, so with every start cell locked no new cell can be placed, and removed fillers would fail frozen's placement keep and any cell-count goal.
      - serious
      - The ECO starts from the routed and repaired database before fill (results/11_eco.odb), which is also frozen's start, and fills again after the change.
-     - frozen with placement kept and the patch's counts without fill; not yet run
+     - frozen with placement kept and the patch's counts without fill: passed in the first ECO sign-off, cells_moved 0 and cells_resized 0 (runs/eco_rounds.rst)
    * - C3
      - Release 1.0's own ECO stage (flow/eco.tcl) is the input of its final stage, so editing it to mend the route rebuilds release 1.0 with other wires, and the record check judges a database that was never signed off.
      - serious
@@ -91,12 +91,12 @@ The plan of the change was then fixed as below.
      - Without a bound on nets_rerouted, frozen cannot show that untouched nets kept their wires, and equiv and rtl prove the netlist against the patched RTL, not that ROUNDS = 9 behaves as release 1.0 cycle by cycle.
      - serious
      - A goal on nets_rerouted, and a lockstep bench of release 1.0's RTL against the patched RTL at ROUNDS = 9.
-     - eco/lockstep_tb.sv in CI (``make lockstep``), seen to fail on a one-cycle delay of res_valid (``+plant=res_valid``); the goal is not yet set
+     - eco/lockstep_tb.sv in CI (``make lockstep``), seen to fail on a one-cycle delay of res_valid (``+plant=res_valid``); the goal on nets_rerouted failed in the first ECO sign-off (777 of 503 planned, the emptied nets left out of the plan) and is now planned at 800
    * - C5
      - With untouched wires kept, each detailed route took about 1,500 s and stopped on another D, SE or SI pin of SDFHx1_ASAP7_75t_L whose wire lands on the M2 strap away from the M1 access point, and 373 M1 and M2 spacing markers stood after every first iteration.
      - serious
      - Mend the cause before the first attempt and locate the standing markers; a route of the whole block stays only as a recorded fallback.
-     - the ECO's route with its attempts, time and nets rerouted; not yet run
+     - the ECO's route (eco/route.tcl): one attempt of 713 s with no DRT-1231 in the first run, every other wire unchanged; its corner-spacing markers against held wires are open (runs/eco_rounds.rst)
 
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

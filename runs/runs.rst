@@ -127,3 +127,23 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows in sign-off's draw, 349 of 484 (72.1%) over 25 draws of the same layout), router 0; SIGNOFF PASS, record passed; --release SIGNOFF PASS
      - 9,860 cells, 11,236 banks
      - release_1_0.rst
+   * - release 1.1 ECO, first run: patch, repair, route of the changed nets, stage 11, final, views, sign-off
+     - 27e80e5 (ECO on release 1.0's build)
+     - GDS, views, sign-off of signoff/sce_eco.toml
+     - +3.0 (FF +177.1)
+     - 0
+     - +4.8 (TT +9.1, FF +4.9)
+     - 0
+     - 28 corner-spacing markers (97 of 484 windows), router rules 44; SIGNOFF FAIL (electrical, drc, routing, goals, record)
+     - 9,879 cells, 11,236 banks
+     - eco_rounds.rst
+   * - release 1.1 ECO, second run: input buffers for unbuffered ports
+     - 1d51976 (ECO on release 1.0's build)
+     - route of the changed nets; sign-off not finished in the record
+     - -
+     - -
+     - -
+     - 0
+     - router 0 (its own count)
+     - -
+     - eco_rounds.rst
