@@ -830,7 +830,8 @@ def build(arguments, start, new, start_sim, new_sim, start_sources, new_sources,
             fail(f"new endpoint {key} is not a register")
         endpoint = new_endpoints[key]
         name = endpoint["cell"]
-        output = f"{name.split('$')[0]}_state"
+        # a bracket inside a net's name stops the power check's VCD reader, so the name has none
+        output = patch.new_name(unit_prefix(name), "state")
         patch.source_nets[key] = output
         start_sim.values[output] = words[key]
         patch.start_support.bits[output] = 1 << order[key]

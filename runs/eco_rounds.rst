@@ -4,7 +4,7 @@ Release 1.1 ECO, first runs
 Release 1.1 adds the ROUNDS field (a shard of 2^n rows) to release 1.0 as a functional ECO on its routed and repaired database before fill, results/11_eco.odb.
 The runs below were made on eight threads in a copy of the release run's build folder (hard links to its files, so that release 1.0's stages were up to date and did not run).
 The first run, with the scripts of commits 0ea5b6a to 27e80e5, went from the patch to the ECO's sign-off, which failed on three checks and two of its own items (below).
-The second run, with the patch's fix of commit 1d51976, went from the patch to the route, and its sign-off had not finished when this record was written.
+The second run, with the patch's fix of commit 1d51976, went the same way and failed on four checks (below).
 Figures are the first run's unless marked.
 
 The patch
@@ -237,6 +237,35 @@ equiv proved the routed netlist against the patched RTL's synthesized netlist, r
 
 Setup at SS fell by 20.8 ps: the worst path now runs from ld_valid through the loader's existing count logic and three new cells into u_loader/count[2], whose new cone also loads the start value from ROUNDS.
 The worst slew at SS is now at place7069/A, on a net of release 1.0; why it rose was not traced.
+
+Sign-off of the second run
+--------------------------
+
+Stage 11 read func setup +7.3, +118.0 and +174.7 ps and hold +6.2, +9.8 and +4.9 ps at SS, TT and FF from its own extraction, and passed the routed database through unchanged.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  routing      5 of 7 items passed
+         fail rules/Corner_Spacing/M2: 5 ...: clknet_leaf_293_datapath_clk_regs and u_tree/u_mul_b/_10310_ at 118.901 89.577 um ...
+         fail rules/Corner_Spacing/M3: 63 ...: capture and u_tree/u_mul_b/_05740_ at 103.815 78.365 um ...
+   FAIL  drc          3 of 5 items passed
+         fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (104.93, 80.83) ...
+         fail rule/M3.S.6: 26 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (129.45, 86.57) ...
+   FAIL  goals        7 of 8 items passed
+         fail nets_rerouted: 802 (at most 800)
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL sce_eco (not signed off): 26 passed; failed: routing, drc, goals, record
+
+Every one of the 68 router-rule markers pairs a net that the route routed with a net that it held (counted against the route's list), so the router kept its wires to the corner rule among themselves but not against the held special wiring.
+That is the cause to mend next: check the spliced wires against the corner rule and open the held nets that a marker names in the same route, or give the router the held wires in a form that it checks.
+nets_rerouted came to 802 (650 routed, 154 emptied, less two), 2 over the plan of 800, which counted about 30 nets of the repair's cells where its 26 cells brought more.
+The second run's figures: 67,628 placed cells, 9,879.8 um2 of cell area, func setup +7.3, +118.0 and +174.7 ps and hold +6.2, +9.8 and +4.9 ps at SS, TT and FF, shift setup +892.9, +907.8 and +915.1 ps, power 74.12 mW, IR drop 0.90%, core_clk port skew 36.2 ps, frozen cells_added 336, cells_removed 154, cells_resized 0, cells_moved 0.
+The own checks on the second run's database: scan shift passed (8 chains, 939, 943, 939, 939, 939, 939, 939 and 51), four-state outputs passed, latency passed (7 cycles on all 511 pairs, limit 8), the SLVT share passed (0.30%, 206 of 67,628 cells), the placement targets passed (8 checks), and the lockstep bench passed on two seeds.
+The idle power check failed: its power analysis stopped with ``Error: power.tcl, 293 stoll`` while reading the workload's VCD, which names the new flip-flops' output nets u_regs/rounds[0]_state and so on, a bracket inside a name.
+The patch now names those nets without brackets (after 1d51976); that change has not run.
+
+doc/images/sce_eco_cells.png is the second run's placed cells with the 336 that the ECO added marked (eco/image.tcl): a column down the middle of the die, from the loader's count near the centre through the sequencer to the register slave at the South edge.
 
 Spare cells
 -----------

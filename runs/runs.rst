@@ -139,11 +139,11 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - eco_rounds.rst
    * - release 1.1 ECO, second run: input buffers for unbuffered ports
      - 1d51976 (ECO on release 1.0's build)
-     - route of the changed nets; sign-off not finished in the record
-     - -
-     - -
-     - -
+     - GDS, views, sign-off of signoff/sce_eco.toml, own checks
+     - +7.3 (FF +174.7)
      - 0
-     - router 0 (its own count)
-     - -
+     - +6.2 (TT +9.8, FF +4.9)
+     - 0
+     - 29 corner-spacing markers (97 of 484 windows), router rules 68, each between a routed and a held net; SIGNOFF FAIL (drc, routing, goals, record)
+     - 9,880 cells, 11,236 banks
      - eco_rounds.rst

@@ -17,12 +17,12 @@ Release 1.0 is commit b6da4d9, and it is the release: release 1.1 is not yet sig
 Release 1.1 adds the ROUNDS register (offset 0x18), which sets a shard of 2^n rows for n from 1 to 9 (reset value 9, at which the block behaves as release 1.0 cycle by cycle), as a functional ECO on release 1.0's routed database (runs/eco_rounds.rst).
 Release 1.0's RTL, bench, model and flow stay as they are, so `make` still builds release 1.0; the change to the RTL, the bench and the model is eco/rounds.patch, which make applies to a copy in build/eco/src, and the ECO's scripts, its lockstep bench and its sign-off configuration (signoff/sce_eco.toml) are in eco/ and signoff/.
 Closed for release 1.1: the RTL change, the bench (every n against the model, back-pressure, a change of n, writes while busy and out of range), the model, the lockstep bench against release 1.0 at n = 9, the documents, and the ECO's function sign-off in CI (lock, design, bench, coverage 100%, mutants 30/30 and 19/20); the netlist patch, proved register by register against the patched RTL, its placement with every start cell locked, its repair, and the route of the changed nets with every other wire held (713 s, against 3,081 s for release 1.0's route of the whole block).
-The first ECO run's sign-off (commit 27e80e5, runs/eco_rounds.rst) passed equiv, rtl, gatesim, frozen (no start cell moved or resized), slack at every corner (func setup +3.0, +120.8, +177.1 ps and hold +4.8, +9.1, +4.9 ps at SS, TT, FF), LVS and 20 other checks, and failed five:
-electrical (three s_axi_wdata ports without an input buffer, mended in the patch of commit 1d51976, whose run routed but whose sign-off has not run to its end);
-drc and routing (28 and 44 corner-to-corner spacing markers between routed wires and held wires in the region of the change, which the router's own count, taken with the held nets as special wiring, did not show; open);
-goals (nets_rerouted 777 against a plan of 503 that left out the emptied nets; the plan is now 800);
+The ECO's sign-off (runs/eco_rounds.rst) on its second run (commit 1d51976) passed 26 checks, among them equiv, rtl, gatesim (the ROUNDS tests on the routed netlist), frozen (no start cell moved or resized), electrical, slack at every corner (func setup +7.3, +118.0, +174.7 ps and hold +6.2, +9.8, +4.9 ps at SS, TT, FF), LVS, power and IR drop, and failed four:
+drc and routing (29 deck and 68 router-rule corner-to-corner spacing markers on M2 and M3, every one between a routed and a held wire, which the router's own count with the held nets as special wiring did not show);
+goals (nets_rerouted 802 against a plan of 800);
 and record (the ECO's configuration has no row in runs/signoff.csv until a run with --record).
-Open for release 1.1: the corner-spacing markers, the ECO's sign-off passing, and one `make signoff` of the release commit from a clean checkout.
+Of the own checks on that run, scan shift, four-state outputs, latency, SLVT share (0.30%), placement targets and the lockstep bench passed, and the idle power check failed, its VCD reader stopping on the new nets' bracketed names, which the patch no longer makes (not yet run).
+Open for release 1.1: the corner-spacing markers, the power check, the ECO's sign-off passing, and one `make signoff` of the release commit from a clean checkout.
 
 For release 1.0, `make signoff` on a clean checkout of b6da4d9, with an empty build folder, ended in SIGNOFF PASS (29 checks passed, among them the record check against runs/signoff.csv; 5 with nothing to judge), with every own check passing and make exiting 0, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS as well, with nothing open.
 Its record is runs/release_1_0.rst, and the figures below come from that run.
