@@ -130,15 +130,24 @@ $(ECO_RESULTS)/12_repaired.odb: $(ECO_STAMPS)/repair
 
 # the changed nets routed with every other wire held as it was
 $(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt eco/route_opened.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(NUM_CORES) $(OPENROAD_VERSION))
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt eco/route_opened.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(NUM_CORES) $(OPENROAD_VERSION))
 
-# Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason.
+# Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason. A route
+# of at most ECO_ROUTE_PASSES passes opens the held nets that each pass leaves at corner spacing.
 ECO_ROUTE_ITERATIONS = 20
+ECO_ROUTE_PASSES = 4
 
 $(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
 	{ cat $(ECO_RESULTS)/12_repaired_nets.txt; cut -d' ' -f1 eco/route_opened.txt; } | sort -u > $(ECO_RESULTS)/12_route_nets.txt
 	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_repaired.odb ECO_NETS=$(ECO_RESULTS)/12_route_nets.txt \
-	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS),eco/route.tcl)
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES),eco/route.tcl)
+
+# The route's corner check run again on the last route's scratch DEF and routed wires, for diagnosis: it
+# writes 12_routed_route/corners_check.txt.
+.PHONY: eco-route-corners
+eco-route-corners:
+	$(call eco_openroad,12_route_corners,$(BACKEND_SETTINGS) ECO_ROUTE_STEP=corners ECO_ROUTE_WORK=$(ECO_RESULTS)/12_routed_route,eco/route.tcl)
+	wc -l $(ECO_RESULTS)/12_routed_route/corners_check.txt
 
 # From the route on, release 1.0's own stages run unchanged in the ECO's build folder: stage 11 times both
 # modes at every corner from its own extraction and mends a miss, then fill, GDS, views and their reading.

@@ -286,6 +286,21 @@ if { $step == "prepare" } {
     }
   }
   puts "new cell pins with fewer than four free access places: $covered"
+  # held nets that an earlier pass of this route left at corner spacing from a routed net
+  set corner 0
+  if { [file exists $::work/corners_opened.txt] } {
+    foreach line [split [read_file $::work/corners_opened.txt] "\n"] {
+      if { $line == "" } {
+        continue
+      }
+      lassign $line name reason
+      if { ![dict exists $listed $name] && ![dict exists $opened $name] } {
+        dict set opened $name $reason
+        incr corner
+      }
+    }
+  }
+  puts "held nets opened at corner spacing in earlier passes: $corner"
   puts "held nets opened: [dict size $opened]"
 
   set lines {}
@@ -309,26 +324,9 @@ if { $step == "prepare" } {
 # an access point on their pins, which is where DRT-1231 stopped the incremental routes. The conversion is
 # made on a database read from DEF, since on one read from the .odb it crashes (signoff help closing, ECOs).
 # The global router leaves the special wires out of its capacity, so the detailed router alone steers the
-# new nets around them.
-if { $step == "route" } {
-  read_technology
-  read_def $::work/scratch.def
+# new nets around them. Returns the number of nets held.
+proc hold_wires { nets } {
   set block [ord::get_db_block]
-  set_wire_models
-
-  # the global router takes the clock nets, and their layers, from the constraints
-  read_mode func
-  set nets [route_nets]
-
-  dict for { name reason } $nets {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      error "$name is not in the DEF"
-    }
-    if { [$net getWire] != "NULL" } {
-      error "$name kept its wire in the DEF"
-    }
-  }
   set held 0
   foreach net [$block getNets] {
     if { ![routable $net] || [dict exists $nets [$net getName]] } {
@@ -356,7 +354,121 @@ if { $step == "route" } {
     $net setSpecial
     incr held
   }
-  puts "held nets made special: $held"
+  return $held
+}
+
+# The router keeps the corner-to-corner rule of M1 to M3 among the wires that it routes, but not against the
+# held special wires: in the second ECO run every one of the 68 corner-spacing markers of the sign-off's
+# router rules paired a routed net with a held one, although the router's own count was 0. This finds every
+# held net with a shape diagonally within the corner spacing of a routed net's shape on the same layer
+# (0.018 um on M1, 0.020 um on M2 and M3, from the technology's corner-spacing rules), so that the next pass
+# routes it too. The distance is taken as the larger of the two axes' gaps, so every pair that the Euclidean
+# rule finds is found, and some more. Returns {held_net reason ...}, the first conflict of each held net.
+proc corner_conflicts { nets } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set limits [dict create M1 [expr { 0.018 * $units }] M2 [expr { 0.020 * $units }] M3 [expr { 0.020 * $units }]]
+  set bin $units
+  set routed {}
+  set count 0
+  dict for { name reason } $nets {
+    foreach rectangle [wire_rectangles [$block findNet $name]] {
+      lassign $rectangle layer x1 y1 x2 y2
+      if { ![dict exists $limits $layer] } {
+        continue
+      }
+      set limit [dict get $limits $layer]
+      for { set i [expr { int(($x1 - $limit) / $bin) }] } { $i <= int(($x2 + $limit) / $bin) } { incr i } {
+        for { set j [expr { int(($y1 - $limit) / $bin) }] } { $j <= int(($y2 + $limit) / $bin) } { incr j } {
+          dict lappend routed "$layer $i $j" [list $x1 $y1 $x2 $y2 $name]
+        }
+      }
+      incr count
+    }
+  }
+  puts "routed shapes on M1 to M3: $count"
+  set conflicts {}
+  set checked 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] || [$net getSigType] ni { SIGNAL CLOCK } || [dict exists $nets [$net getName]] } {
+      continue
+    }
+    set name [$net getName]
+    set rectangles {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via == "NULL" } {
+            set via [$box getBlockVia]
+          }
+          lassign [$box getViaXY] x y
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if { $layer != "NULL" && [dict exists $limits [$layer getName]] } {
+              lappend rectangles [list [$layer getName] [expr { [$via_box xMin] + $x }] [expr { [$via_box yMin] + $y }] \
+                [expr { [$via_box xMax] + $x }] [expr { [$via_box yMax] + $y }]]
+            }
+          }
+        } elseif { [dict exists $limits [[$box getTechLayer] getName]] } {
+          lappend rectangles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach rectangle $rectangles {
+      lassign $rectangle layer x1 y1 x2 y2
+      incr checked
+      set limit [dict get $limits $layer]
+      set found ""
+      for { set i [expr { int($x1 / $bin) }] } { $i <= int($x2 / $bin) && $found == "" } { incr i } {
+        for { set j [expr { int($y1 / $bin) }] } { $j <= int($y2 / $bin) && $found == "" } { incr j } {
+          if { ![dict exists $routed "$layer $i $j"] } {
+            continue
+          }
+          foreach shape [dict get $routed "$layer $i $j"] {
+            lassign $shape rx1 ry1 rx2 ry2 other
+            set dx [expr { max($rx1 - $x2, $x1 - $rx2) }]
+            set dy [expr { max($ry1 - $y2, $y1 - $ry2) }]
+            if { $dx > 0 && $dy > 0 && $dx < $limit && $dy < $limit } {
+              set found [format "corner spacing on %s against routed net %s, %.3f by %.3f um at (%.3f, %.3f)" $layer $other \
+                [expr { double($dx) / $units }] [expr { double($dy) / $units }] [expr { double(min($x2, $rx2)) / $units }] \
+                [expr { double(min($y2, $ry2)) / $units }]]
+              break
+            }
+          }
+        }
+      }
+      if { $found != "" } {
+        dict set conflicts $name $found
+        break
+      }
+    }
+  }
+  puts "held shapes on M1 to M3 checked: $checked"
+  puts "held nets at corner spacing from a routed net: [dict size $conflicts]"
+  return $conflicts
+}
+
+if { $step == "route" } {
+  read_technology
+  read_def $::work/scratch.def
+  set block [ord::get_db_block]
+  set_wire_models
+
+  # the global router takes the clock nets, and their layers, from the constraints
+  read_mode func
+  set nets [route_nets]
+
+  dict for { name reason } $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "$name is not in the DEF"
+    }
+    if { [$net getWire] != "NULL" } {
+      error "$name kept its wire in the DEF"
+    }
+  }
+  puts "held nets made special: [hold_wires $nets]"
   puts "nets to route: [dict size $nets]"
 
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -388,6 +500,23 @@ if { $step == "route" } {
   if { ![design_is_routed -verbose] } {
     error "unrouted nets remain"
   }
+  set conflicts [corner_conflicts $nets]
+  write_file $::work/corners.txt [join [lmap { name reason } $conflicts { list $name $reason }] "\n"]
+  exit
+}
+
+# The corner check of a finished pass run again on its scratch DEF and routed wires, for diagnosis.
+if { $step == "corners" } {
+  read_technology
+  read_def $::work/scratch.def
+  set nets [route_nets]
+  puts "held nets made special: [hold_wires $nets]"
+  set block [ord::get_db_block]
+  dict for { name text } [read_wires $::work/routed.wires] {
+    splice_wire [$block findNet $name] $text
+  }
+  set conflicts [corner_conflicts $nets]
+  write_file $::work/corners_check.txt "[join [lmap { name reason } $conflicts { list $name $reason }] "\n"]\n"
   exit
 }
 
@@ -488,7 +617,7 @@ proc write_report { } {
   lappend lines "" "sessions (time, peak memory)" {*}[lmap line $::sessions { string cat "  " $line }]
   if { [file exists $::work/prepare.log] } {
     foreach line [split [read_file $::work/prepare.log] "\n"] {
-      if { [regexp {^(new cells|held nets opened): } $line] } {
+      if { [regexp {^(new cells|held nets opened|held nets opened at corner spacing in earlier passes): } $line] } {
         lappend lines $line
       }
     }
@@ -514,11 +643,39 @@ proc write_report { } {
   write_file $::env(ECO_REPORT) "[join $lines \n]\n"
 }
 
+# A pass prepares and routes. Where its routed wires stand at corner spacing from held ones, those held nets
+# are opened too and the next pass routes again from the start; a route whose last pass still finds one
+# fails.
+set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 4 }]
 file mkdir $work
 file delete -force {*}[glob -nocomplain $work/*] $::env(ECO_OUTPUT)
 set sessions {}
 set start [clock seconds]
-foreach name { prepare route splice check } {
+for { set pass 1 } { 1 } { incr pass } {
+  session prepare
+  session route
+  set corners [string trim [read_file $work/corners.txt]]
+  lappend ::sessions "  pass $pass: [llength [split $corners \n]] held nets at corner spacing"
+  if { $corners == "" } {
+    lset ::sessions end "  pass $pass: no held net at corner spacing"
+    break
+  }
+  foreach name { prepare route } {
+    file rename -force $work/$name.log $work/${name}_pass$pass.log
+  }
+  file rename -force $work/corners.txt $work/corners_pass$pass.txt
+  set channel [open $work/corners_opened.txt a]
+  foreach line [split $corners "\n"] {
+    lassign $line name reason
+    puts $channel [list $name "$reason, after pass $pass"]
+  }
+  close $channel
+  if { $pass >= $passes } {
+    write_report
+    error "held nets at corner spacing from routed ones remain after $pass passes, see $work/corners_pass$pass.txt"
+  }
+}
+foreach name { splice check } {
   session $name
 }
 lappend sessions [format "%-8s %8d s" total [expr { [clock seconds] - $start }]]
