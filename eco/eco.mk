@@ -149,6 +149,14 @@ eco-route-corners:
 	$(call eco_openroad,12_route_corners,$(BACKEND_SETTINGS) ECO_ROUTE_STEP=corners ECO_ROUTE_WORK=$(ECO_RESULTS)/12_routed_route,eco/route.tcl)
 	wc -l $(ECO_RESULTS)/12_routed_route/corners_check.txt
 
+# The same check on a database with regular wires, for diagnosis: CHECK_DB, with the nets of CHECK_NETS (one
+# a line, name first) taken as routed and every other net as held; it writes CHECK_OUT.
+.PHONY: eco-corners-db
+eco-corners-db:
+	$(call eco_openroad,12_corners_db,$(BACKEND_SETTINGS) ECO_ROUTE_STEP=corners_db ECO_ROUTE_WORK=$(ECO_RESULTS)/12_corners_db \
+	  ECO_CHECK_DB=$(CHECK_DB) ECO_CHECK_NETS=$(CHECK_NETS) ECO_CHECK_OUT=$(CHECK_OUT),eco/route.tcl)
+	wc -l $(CHECK_OUT)
+
 # From the route on, release 1.0's own stages run unchanged in the ECO's build folder: stage 11 times both
 # modes at every corner from its own extraction and mends a miss, then fill, GDS, views and their reading.
 # The routed ECO database stands there as results/10_route.odb, which make is told never to rebuild.

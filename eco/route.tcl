@@ -357,19 +357,47 @@ proc hold_wires { nets } {
   return $held
 }
 
+# Covered quadrants around a point among a net's rectangles on one layer: a list of the covered ones of NE,
+# NW, SW and SE. The point is a corner of the net's polygon when one or three are covered, or two opposite
+# ones, and a convex corner when one is.
+proc covered_quadrants { rectangles px py } {
+  set covered {}
+  foreach { quadrant east north } { NE 1 1 NW 0 1 SW 0 0 SE 1 0 } {
+    foreach rectangle $rectangles {
+      lassign $rectangle x1 y1 x2 y2
+      set inside_x [expr { $east ? ($x1 <= $px && $px < $x2) : ($x1 < $px && $px <= $x2) }]
+      set inside_y [expr { $north ? ($y1 <= $py && $py < $y2) : ($y1 < $py && $py <= $y2) }]
+      if { $inside_x && $inside_y } {
+        lappend covered $quadrant
+        break
+      }
+    }
+  }
+  return $covered
+}
+
+proc polygon_corner { covered } {
+  return [expr { [llength $covered] in { 1 3 } || $covered in { {NE SW} {NW SE} } }]
+}
+
 # The router keeps the corner-to-corner rule of M1 to M3 among the wires that it routes, but not against the
 # held special wires: in the second ECO run every one of the 68 corner-spacing markers of the sign-off's
 # router rules paired a routed net with a held one, although the router's own count was 0. This finds every
 # held net with a shape diagonally within the corner spacing of a routed net's shape on the same layer
-# (0.018 um on M1, 0.020 um on M2 and M3, from the technology's corner-spacing rules), so that the next pass
-# routes it too. The distance is taken as the larger of the two axes' gaps, so every pair that the Euclidean
-# rule finds is found, and some more. Returns {held_net reason ...}, the first conflict of each held net.
+# (0.018 um on M1, 0.020 um on M2 and M3, from the technology's corner-spacing rules), where the two facing
+# corners are corners of their nets' polygons and one of them is convex, so that the next pass routes that
+# net too. Diagonally means that neither axis overlaps: a gap of 0 in one axis counts, as in the router's
+# own rule, and most markers of that run were of that kind (an edge in line with the other shape's edge,
+# 0.018 um off on the adjacent track). The distance is the larger of the two axes' gaps, as the router
+# measures it. On that run's final database (make eco-corners-db) the check named 65 held nets, among them
+# a net of each of the 68 markers. Returns {held_net reason ...}, the first conflict of each held net.
 proc corner_conflicts { nets } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set limits [dict create M1 [expr { 0.018 * $units }] M2 [expr { 0.020 * $units }] M3 [expr { 0.020 * $units }]]
   set bin $units
   set routed {}
+  set own {}
   set count 0
   dict for { name reason } $nets {
     foreach rectangle [wire_rectangles [$block findNet $name]] {
@@ -383,18 +411,28 @@ proc corner_conflicts { nets } {
           dict lappend routed "$layer $i $j" [list $x1 $y1 $x2 $y2 $name]
         }
       }
+      dict lappend own "$name $layer" [list $x1 $y1 $x2 $y2]
       incr count
     }
   }
   puts "routed shapes on M1 to M3: $count"
   set conflicts {}
   set checked 0
+  set near 0
   foreach net [$block getNets] {
-    if { ![$net isSpecial] || [$net getSigType] ni { SIGNAL CLOCK } || [dict exists $nets [$net getName]] } {
+    if { ![routable $net] && !([$net isSpecial] && [$net getSigType] in { SIGNAL CLOCK }) || [dict exists $nets [$net getName]] } {
       continue
     }
     set name [$net getName]
     set rectangles {}
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      foreach rectangle [wire_rectangles $net] {
+        set layer [lindex $rectangle 0]
+        if { [dict exists $limits $layer] } {
+          dict lappend rectangles $layer [lrange $rectangle 1 end]
+        }
+      }
+    }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if { [$box isVia] } {
@@ -406,36 +444,54 @@ proc corner_conflicts { nets } {
           foreach via_box [$via getBoxes] {
             set layer [$via_box getTechLayer]
             if { $layer != "NULL" && [dict exists $limits [$layer getName]] } {
-              lappend rectangles [list [$layer getName] [expr { [$via_box xMin] + $x }] [expr { [$via_box yMin] + $y }] \
+              dict lappend rectangles [$layer getName] [list [expr { [$via_box xMin] + $x }] [expr { [$via_box yMin] + $y }] \
                 [expr { [$via_box xMax] + $x }] [expr { [$via_box yMax] + $y }]]
             }
           }
         } elseif { [dict exists $limits [[$box getTechLayer] getName]] } {
-          lappend rectangles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          dict lappend rectangles [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
-    foreach rectangle $rectangles {
-      lassign $rectangle layer x1 y1 x2 y2
-      incr checked
+    set found ""
+    dict for { layer layer_rectangles } $rectangles {
       set limit [dict get $limits $layer]
-      set found ""
-      for { set i [expr { int($x1 / $bin) }] } { $i <= int($x2 / $bin) && $found == "" } { incr i } {
-        for { set j [expr { int($y1 / $bin) }] } { $j <= int($y2 / $bin) && $found == "" } { incr j } {
-          if { ![dict exists $routed "$layer $i $j"] } {
-            continue
-          }
-          foreach shape [dict get $routed "$layer $i $j"] {
-            lassign $shape rx1 ry1 rx2 ry2 other
-            set dx [expr { max($rx1 - $x2, $x1 - $rx2) }]
-            set dy [expr { max($ry1 - $y2, $y1 - $ry2) }]
-            if { $dx > 0 && $dy > 0 && $dx < $limit && $dy < $limit } {
-              set found [format "corner spacing on %s against routed net %s, %.3f by %.3f um at (%.3f, %.3f)" $layer $other \
-                [expr { double($dx) / $units }] [expr { double($dy) / $units }] [expr { double(min($x2, $rx2)) / $units }] \
-                [expr { double(min($y2, $ry2)) / $units }]]
+      foreach rectangle $layer_rectangles {
+        lassign $rectangle x1 y1 x2 y2
+        incr checked
+        for { set i [expr { int($x1 / $bin) }] } { $i <= int($x2 / $bin) && $found == "" } { incr i } {
+          for { set j [expr { int($y1 / $bin) }] } { $j <= int($y2 / $bin) && $found == "" } { incr j } {
+            if { ![dict exists $routed "$layer $i $j"] } {
+              continue
+            }
+            foreach shape [dict get $routed "$layer $i $j"] {
+              lassign $shape rx1 ry1 rx2 ry2 other
+              set dx [expr { max($rx1 - $x2, $x1 - $rx2) }]
+              set dy [expr { max($ry1 - $y2, $y1 - $ry2) }]
+              if { $dx < 0 || $dy < 0 || ($dx == 0 && $dy == 0) || $dx >= $limit || $dy >= $limit } {
+                continue
+              }
+              incr near
+              # the facing corners: the held shape's and the routed shape's
+              lassign [expr { $rx1 >= $x2 ? [list $x2 $rx1] : [list $x1 $rx2] }] hx rx
+              lassign [expr { $ry1 >= $y2 ? [list $y2 $ry1] : [list $y1 $ry2] }] hy ry
+              set held_corner [covered_quadrants $layer_rectangles $hx $hy]
+              set routed_corner [covered_quadrants [dict get $own "$other $layer"] $rx $ry]
+              if { ![polygon_corner $held_corner] || ![polygon_corner $routed_corner] } {
+                continue
+              }
+              if { [llength $held_corner] != 1 && [llength $routed_corner] != 1 } {
+                continue
+              }
+              set found [format "corner spacing on %s against routed net %s, %.4f by %.4f um, corners at (%.4f, %.4f) and (%.4f, %.4f)" \
+                $layer $other [expr { double($dx) / $units }] [expr { double($dy) / $units }] \
+                [expr { double($hx) / $units }] [expr { double($hy) / $units }] [expr { double($rx) / $units }] [expr { double($ry) / $units }]]
               break
             }
           }
+        }
+        if { $found != "" } {
+          break
         }
       }
       if { $found != "" } {
@@ -445,6 +501,7 @@ proc corner_conflicts { nets } {
     }
   }
   puts "held shapes on M1 to M3 checked: $checked"
+  puts "held and routed shapes diagonally within the corner spacing: $near pairs"
   puts "held nets at corner spacing from a routed net: [dict size $conflicts]"
   return $conflicts
 }
@@ -502,6 +559,21 @@ if { $step == "route" } {
   }
   set conflicts [corner_conflicts $nets]
   write_file $::work/corners.txt [join [lmap { name reason } $conflicts { list $name $reason }] "\n"]
+  exit
+}
+
+# The corner check on a database with every wire a regular one, for diagnosis: the nets of ECO_CHECK_NETS
+# count as routed and every other net as held.
+if { $step == "corners_db" } {
+  read_db $::env(ECO_CHECK_DB)
+  set nets {}
+  foreach line [split [read_file $::env(ECO_CHECK_NETS)] "\n"] {
+    if { $line != "" } {
+      dict set nets [lindex $line 0] [lindex $line 1]
+    }
+  }
+  set conflicts [corner_conflicts $nets]
+  write_file $::env(ECO_CHECK_OUT) "[join [lmap { name reason } $conflicts { list $name $reason }] "\n"]\n"
   exit
 }
 
