@@ -135,7 +135,7 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
 # Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason. A route
 # of at most ECO_ROUTE_PASSES passes opens the held nets that each pass leaves at corner spacing.
 ECO_ROUTE_ITERATIONS = 20
-ECO_ROUTE_PASSES = 4
+ECO_ROUTE_PASSES = 6
 
 $(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
 	{ cat $(ECO_RESULTS)/12_repaired_nets.txt; cut -d' ' -f1 eco/route_opened.txt; } | sort -u > $(ECO_RESULTS)/12_route_nets.txt

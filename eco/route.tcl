@@ -51,15 +51,25 @@ proc spacing_gap { layer first second } {
   return ""
 }
 
-# nets to route, {name reason}, the listed nets first
-proc route_nets { } {
+# {name reason} of a file of nets, one a line
+proc read_nets { file } {
   set nets {}
-  foreach line [split [read_file $::work/route_nets.txt] "\n"] {
+  foreach line [split [read_file $file] "\n"] {
     if { $line != "" } {
       dict set nets [lindex $line 0] [lindex $line 1]
     }
   }
   return $nets
+}
+
+# every net that the route gives a new wire, {name reason}, the listed nets first
+proc route_nets { } {
+  return [read_nets $::work/route_nets.txt]
+}
+
+# the nets that this pass routes, {name reason}
+proc pass_nets { } {
+  return [read_nets $::work/pass_nets.txt]
 }
 
 proc routable { net } {
@@ -143,7 +153,9 @@ if { $step == "prepare" } {
     error "ECO_NETS lists no net"
   }
   puts "nets listed: [dict size $listed]"
-  puts "nets written: [write_wires $::work/before.wires]"
+  if { ![file exists $::work/before.wires] } {
+    puts "nets written: [write_wires $::work/before.wires]"
+  }
 
   # new cells and the held wires beside them
   set reach [expr { int(round(0.036 * [$block getDbUnitsPerMicron])) }]
@@ -315,6 +327,36 @@ if { $step == "prepare" } {
     lappend lines [list $name $reason]
   }
   write_file $::work/route_nets.txt "[join $lines \n]\n"
+
+  # After the first pass, a pass routes only the nets that pass_request.txt names, and every other net of
+  # the route keeps the wire that an earlier pass gave it, held as fixed like the untouched nets.
+  if { [file exists $::work/pass_request.txt] } {
+    set all [route_nets]
+    set request {}
+    foreach name [split [string trim [read_file $::work/pass_request.txt]] "\n"] {
+      if { ![dict exists $all $name] } {
+        error "pass_request.txt names $name, which the route does not open"
+      }
+      dict set request $name [dict get $all $name]
+    }
+    set earlier [read_wires $::work/all_routed.wires]
+    set kept 0
+    dict for { name reason } $all {
+      if { [dict exists $request $name] } {
+        continue
+      }
+      if { ![dict exists $earlier $name] } {
+        error "$name was routed by no earlier pass"
+      }
+      splice_wire [$block findNet $name] [dict get $earlier $name]
+      incr kept
+    }
+    puts "nets routed in earlier passes and kept: $kept"
+    write_file $::work/pass_nets.txt "[join [lmap { name reason } $request { list $name $reason }] \n]\n"
+  } else {
+    file copy -force $::work/route_nets.txt $::work/pass_nets.txt
+  }
+  puts "nets to route in this pass: [llength [split [string trim [read_file $::work/pass_nets.txt]] "\n"]]"
   write_def $::work/scratch.def
   exit
 }
@@ -390,7 +432,8 @@ proc polygon_corner { covered } {
 # own rule, and most markers of that run were of that kind (an edge in line with the other shape's edge,
 # 0.018 um off on the adjacent track). The distance is the larger of the two axes' gaps, as the router
 # measures it. On that run's final database (make eco-corners-db) the check named 65 held nets, among them
-# a net of each of the 68 markers. Returns {held_net reason ...}, the first conflict of each held net.
+# a net of each of the 68 markers. Returns {held_net {routed_net reason} ...}, the first conflict of each
+# held net.
 proc corner_conflicts { nets } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -495,7 +538,7 @@ proc corner_conflicts { nets } {
         }
       }
       if { $found != "" } {
-        dict set conflicts $name $found
+        dict set conflicts $name [list $other $found]
         break
       }
     }
@@ -514,7 +557,7 @@ if { $step == "route" } {
 
   # the global router takes the clock nets, and their layers, from the constraints
   read_mode func
-  set nets [route_nets]
+  set nets [pass_nets]
 
   dict for { name reason } $nets {
     set net [$block findNet $name]
@@ -558,7 +601,7 @@ if { $step == "route" } {
     error "unrouted nets remain"
   }
   set conflicts [corner_conflicts $nets]
-  write_file $::work/corners.txt [join [lmap { name reason } $conflicts { list $name $reason }] "\n"]
+  write_file $::work/corners.txt [join [lmap { name conflict } $conflicts { list $name {*}$conflict }] "\n"]
   exit
 }
 
@@ -573,7 +616,7 @@ if { $step == "corners_db" } {
     }
   }
   set conflicts [corner_conflicts $nets]
-  write_file $::env(ECO_CHECK_OUT) "[join [lmap { name reason } $conflicts { list $name $reason }] "\n"]\n"
+  write_file $::env(ECO_CHECK_OUT) "[join [lmap { name conflict } $conflicts { list $name {*}$conflict }] "\n"]\n"
   exit
 }
 
@@ -581,14 +624,14 @@ if { $step == "corners_db" } {
 if { $step == "corners" } {
   read_technology
   read_def $::work/scratch.def
-  set nets [route_nets]
+  set nets [pass_nets]
   puts "held nets made special: [hold_wires $nets]"
   set block [ord::get_db_block]
   dict for { name text } [read_wires $::work/routed.wires] {
     splice_wire [$block findNet $name] $text
   }
   set conflicts [corner_conflicts $nets]
-  write_file $::work/corners_check.txt "[join [lmap { name reason } $conflicts { list $name $reason }] "\n"]\n"
+  write_file $::work/corners_check.txt "[join [lmap { name conflict } $conflicts { list $name {*}$conflict }] "\n"]\n"
   exit
 }
 
@@ -596,7 +639,7 @@ if { $step == "corners" } {
 if { $step == "splice" } {
   read_db $::env(ECO_INPUT)
   set block [ord::get_db_block]
-  set routed [read_wires $::work/routed.wires]
+  set routed [read_wires $::work/all_routed.wires]
   dict for { name text } $routed {
     set net [$block findNet $name]
     if { $net == "NULL" } {
@@ -623,7 +666,7 @@ if { $step == "check" } {
   set nets [route_nets]
   set before [read_wires $::work/before.wires]
   set after [read_wires $::work/after.wires]
-  set routed [read_wires $::work/routed.wires]
+  set routed [read_wires $::work/all_routed.wires]
   set held {}
   set changed {}
   foreach name [lsort [dict keys [dict merge $before $after]]] {
@@ -687,25 +730,32 @@ proc write_report { } {
     lappend lines "" "other nets whose wires changed: [llength $opened]" {*}[lmap line $opened { string cat "  " $line }]
   }
   lappend lines "" "sessions (time, peak memory)" {*}[lmap line $::sessions { string cat "  " $line }]
+  # each pass's logs, kept as prepare_passN.log and route_passN.log (the current pass's still without N)
+  set logs {}
+  for { set pass 1 } { [file exists $::work/prepare_pass$pass.log] } { incr pass } {
+    lappend logs $pass $::work/prepare_pass$pass.log $::work/route_pass$pass.log
+  }
   if { [file exists $::work/prepare.log] } {
-    foreach line [split [read_file $::work/prepare.log] "\n"] {
-      if { [regexp {^(new cells|held nets opened|held nets opened at corner spacing in earlier passes): } $line] } {
-        lappend lines $line
+    lappend logs $pass $::work/prepare.log $::work/route.log
+  }
+  foreach { pass prepare_log route_log } $logs {
+    lappend lines "" "pass $pass"
+    foreach line [split [read_file $prepare_log] "\n"] {
+      if { [regexp {^(new cells|held nets opened|held nets opened at corner spacing in earlier passes|nets routed in earlier passes and kept|nets to route in this pass): } $line] } {
+        lappend lines "  $line"
       }
     }
-  }
-  if { [file exists $::work/route.log] } {
-    set log [read_file $::work/route.log]
+    if { ![file exists $route_log] } {
+      continue
+    }
+    set log [read_file $route_log]
     set iterations [regexp -all -inline {Start (\d+)\S* [a-z ]*iteration} $log]
     set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-    lappend lines "" "router markers after each iteration"
-    foreach { match iteration } $iterations { count_match count } $counts {
-      lappend lines "  iteration $iteration: $count"
-    }
-    foreach pattern { {held nets made special: \d+} {router violations \d+} {\[INFO GRT-\d+\] Total wirelength[^\n]*} } {
+    lappend lines "  router markers after each iteration: [join [lmap { count_match count } $counts { set count }] {, }]"
+    foreach pattern { {held nets made special: \d+} {router violations \d+} {held and routed shapes diagonally[^\n]*} {held nets at corner spacing[^\n]*} {\[INFO GRT-\d+\] Total wirelength[^\n]*} } {
       set found [regexp -inline $pattern $log]
       if { $found != "" } {
-        lappend lines [lindex $found 0]
+        lappend lines "  [lindex $found 0]"
       }
     }
   }
@@ -715,10 +765,11 @@ proc write_report { } {
   write_file $::env(ECO_REPORT) "[join $lines \n]\n"
 }
 
-# A pass prepares and routes. Where its routed wires stand at corner spacing from held ones, those held nets
-# are opened too and the next pass routes again from the start; a route whose last pass still finds one
-# fails.
-set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 4 }]
+# A pass prepares and routes. Where its routed wires stand at corner spacing from held ones, the next pass
+# routes both nets of each such pair again, with every other net, the earlier passes' routes among them,
+# held; a held net that the route had not opened is opened then, with its reason. A route whose last pass
+# still finds a pair fails.
+set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 6 }]
 file mkdir $work
 file delete -force {*}[glob -nocomplain $work/*] $::env(ECO_OUTPUT)
 set sessions {}
@@ -726,25 +777,39 @@ set start [clock seconds]
 for { set pass 1 } { 1 } { incr pass } {
   session prepare
   session route
+  set all [expr { [file exists $work/all_routed.wires] ? [read_wires $work/all_routed.wires] : {} }]
+  set routed [read_wires $work/routed.wires]
+  set all [dict merge $all $routed]
+  write_file $work/all_routed.wires "[join [lmap name [lsort [dict keys $all]] { list $name [dict get $all $name] }] \n]\n"
   set corners [string trim [read_file $work/corners.txt]]
-  lappend ::sessions "  pass $pass: [llength [split $corners \n]] held nets at corner spacing"
-  if { $corners == "" } {
-    lset ::sessions end "  pass $pass: no held net at corner spacing"
-    break
-  }
   foreach name { prepare route } {
     file rename -force $work/$name.log $work/${name}_pass$pass.log
   }
-  file rename -force $work/corners.txt $work/corners_pass$pass.txt
+  foreach name { corners.txt routed.wires pass_nets.txt } {
+    file copy -force $work/$name $work/pass${pass}_$name
+  }
+  if { $corners == "" } {
+    lappend ::sessions "  pass $pass: [dict size $routed] nets routed, no held net at corner spacing"
+    break
+  }
+  set lines [split $corners "\n"]
+  lappend ::sessions "  pass $pass: [dict size $routed] nets routed, [llength $lines] held nets at corner spacing"
+  set opened [route_nets]
+  set request {}
   set channel [open $work/corners_opened.txt a]
-  foreach line [split $corners "\n"] {
-    lassign $line name reason
-    puts $channel [list $name "$reason, after pass $pass"]
+  foreach line $lines {
+    lassign $line held other reason
+    if { ![dict exists $opened $held] } {
+      puts $channel [list $held "$reason, after pass $pass"]
+    }
+    dict set request $held {}
+    dict set request $other {}
   }
   close $channel
+  write_file $work/pass_request.txt "[join [dict keys $request] \n]\n"
   if { $pass >= $passes } {
     write_report
-    error "held nets at corner spacing from routed ones remain after $pass passes, see $work/corners_pass$pass.txt"
+    error "held nets at corner spacing from routed ones remain after $pass passes, see $work/pass${pass}_corners.txt"
   }
 }
 foreach name { splice check } {
