@@ -133,14 +133,16 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt eco/route_opened.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(NUM_CORES) $(OPENROAD_VERSION))
 
 # Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason. A route
-# of at most ECO_ROUTE_PASSES passes opens the held nets that each pass leaves at corner spacing.
+# of at most ECO_ROUTE_PASSES passes opens the held nets that each pass leaves at corner spacing, and
+# ECO_ROUTE_RESUME=1 lets a route that stopped at that limit go on from its last pass.
 ECO_ROUTE_ITERATIONS = 20
-ECO_ROUTE_PASSES = 6
+ECO_ROUTE_PASSES = 12
+ECO_ROUTE_RESUME ?=
 
 $(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
 	{ cat $(ECO_RESULTS)/12_repaired_nets.txt; cut -d' ' -f1 eco/route_opened.txt; } | sort -u > $(ECO_RESULTS)/12_route_nets.txt
 	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_repaired.odb ECO_NETS=$(ECO_RESULTS)/12_route_nets.txt \
-	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES),eco/route.tcl)
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME),eco/route.tcl)
 
 # The route's corner check run again on the last route's scratch DEF and routed wires, for diagnosis: it
 # writes 12_routed_route/corners_check.txt.
@@ -194,7 +196,8 @@ eco-frozen: $(ECO_RESULTS)/patch.json
 	cmp $(ECO_REPORTS)/sce_eco.frozen.toml signoff/sce_eco.frozen.toml || \
 	  { echo "signoff/sce_eco.frozen.toml differs from the patch's; write it with eco/frozen.py"; exit 1; }
 
-# The ECO's sign-off and every own check on its build, as release 1.0's target runs them on its own.
+# The ECO's sign-off and every own check on its build, as release 1.0's target runs them on its own. A build
+# that fails stops it, so that no sign-off judges, or records, an older database.
 ECO_FINAL = $(ECO_RESULTS)/final.odb
 ECO_SIGNOFF_FLAGS ?=
 
@@ -202,7 +205,8 @@ ECO_SIGNOFF_FLAGS ?=
 eco-signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) eco-frozen eco-handoff eco-image || status=1; \
+	$(MAKE) eco-handoff eco-image || { echo "eco-signoff: the ECO's build failed, so nothing is signed off"; exit 1; }; \
+	$(MAKE) eco-frozen || status=1; \
 	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out build/signoff/sce_eco || status=1; \
 	ODB=$(ECO_FINAL) CHAINS=$(ECO_REPORTS)/scan_chains.txt checks/scan_shift/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/xprop/run.sh || status=1; \

@@ -769,12 +769,24 @@ proc write_report { } {
 # routes both nets of each such pair again, with every other net, the earlier passes' routes among them,
 # held; a held net that the route had not opened is opened then, with its reason. A route whose last pass
 # still finds a pair fails.
-set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 6 }]
-file mkdir $work
-file delete -force {*}[glob -nocomplain $work/*] $::env(ECO_OUTPUT)
+# With ECO_ROUTE_RESUME=1, a route that stopped at its pass limit goes on from its last pass, whose files
+# stand in the work folder; since each pass depends only on the ones before it, that gives what a route
+# from the start with the higher limit gives.
+set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 12 }]
+set resume [expr { [info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME) == 1 }]
+set first 1
 set sessions {}
+if { $resume && [file exists $work/last_pass.txt] && [file exists $work/pass_request.txt] } {
+  set first [expr { [string trim [read_file $work/last_pass.txt]] + 1 }]
+  set sessions [read_file $work/sessions.txt]
+  lappend sessions "  (resumed at pass $first)"
+  file delete -force $::env(ECO_OUTPUT)
+} else {
+  file mkdir $work
+  file delete -force {*}[glob -nocomplain $work/*] $::env(ECO_OUTPUT)
+}
 set start [clock seconds]
-for { set pass 1 } { 1 } { incr pass } {
+for { set pass $first } { 1 } { incr pass } {
   session prepare
   session route
   set all [expr { [file exists $work/all_routed.wires] ? [read_wires $work/all_routed.wires] : {} }]
@@ -807,6 +819,8 @@ for { set pass 1 } { 1 } { incr pass } {
   }
   close $channel
   write_file $work/pass_request.txt "[join [dict keys $request] \n]\n"
+  write_file $work/sessions.txt $::sessions
+  write_file $work/last_pass.txt "$pass\n"
   if { $pass >= $passes } {
     write_report
     error "held nets at corner spacing from routed ones remain after $pass passes, see $work/pass${pass}_corners.txt"
