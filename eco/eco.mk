@@ -134,7 +134,7 @@ $(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
 
 # Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason. A route
 # of at most ECO_ROUTE_PASSES passes opens the held nets that each pass leaves at corner spacing, and
-# ECO_ROUTE_RESUME=1 lets a route that stopped at that limit go on from its last pass.
+# ECO_ROUTE_RESUME=N starts such a route again at its pass N, on the files of the passes before it.
 ECO_ROUTE_ITERATIONS = 20
 ECO_ROUTE_PASSES = 12
 ECO_ROUTE_RESUME ?=

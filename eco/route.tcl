@@ -766,61 +766,97 @@ proc write_report { } {
 }
 
 # A pass prepares and routes. Where its routed wires stand at corner spacing from held ones, the next pass
-# routes both nets of each such pair again, with every other net, the earlier passes' routes among them,
-# held; a held net that the route had not opened is opened then, with its reason. A route whose last pass
-# still finds a pair fails.
-# With ECO_ROUTE_RESUME=1, a route that stopped at its pass limit goes on from its last pass, whose files
-# stand in the work folder; since each pass depends only on the ones before it, that gives what a route
-# from the start with the higher limit gives.
+# routes both nets of each such pair again, and every net that either has met at corner spacing in an
+# earlier pass, with every other net, the earlier passes' routes among them, held; a held net that the route
+# had not opened is opened then, with its reason. (In the third ECO run, routing only the pair again left a
+# chain: one routed net met a new held one in each of passes 5, 6 and 7.) A route whose last pass still
+# finds a pair fails.
+#
+# The state after a pass is made from the files that each pass leaves (passN_pass_nets.txt,
+# passN_routed.wires, passN_corners.txt and passN_sessions.txt) alone, so that ECO_ROUTE_RESUME=N can start
+# again at pass N on the files of the passes before it and give what a route from the start gives.
+proc rebuild_state { last } {
+  set work $::work
+  set start [read_nets $work/pass1_pass_nets.txt]
+  set all {}
+  set opened {}
+  set partners {}
+  set ::sessions {}
+  for { set pass 1 } { $pass <= $last } { incr pass } {
+    set all [dict merge $all [read_wires $work/pass${pass}_routed.wires]]
+    lappend ::sessions {*}[read_file $work/pass${pass}_sessions.txt]
+    set pairs {}
+    foreach line [split [string trim [read_file $work/pass${pass}_corners.txt]] "\n"] {
+      if { $line == "" } {
+        continue
+      }
+      lassign $line held other reason
+      if { ![dict exists $start $held] && ![dict exists $opened $held] } {
+        dict set opened $held "$reason, after pass $pass"
+      }
+      dict set partners $held $other {}
+      dict set partners $other $held {}
+      lappend pairs $held $other
+    }
+  }
+  write_file $work/all_routed.wires "[join [lmap name [lsort [dict keys $all]] { list $name [dict get $all $name] }] \n]\n"
+  write_file $work/corners_opened.txt "[join [lmap { name reason } $opened { list $name $reason }] \n]\n"
+  set request {}
+  foreach name $pairs {
+    dict set request $name {}
+    foreach partner [dict keys [dict get $partners $name]] {
+      dict set request $partner {}
+    }
+  }
+  write_file $work/pass_request.txt "[join [dict keys $request] \n]\n"
+  return [llength $pairs]
+}
+
 set passes [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 12 }]
-set resume [expr { [info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME) == 1 }]
-set first 1
-set sessions {}
-if { $resume && [file exists $work/last_pass.txt] && [file exists $work/pass_request.txt] } {
-  set first [expr { [string trim [read_file $work/last_pass.txt]] + 1 }]
-  set sessions [read_file $work/sessions.txt]
-  lappend sessions "  (resumed at pass $first)"
-  file delete -force $::env(ECO_OUTPUT)
+set first [expr { [info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME) != "" ? $::env(ECO_ROUTE_RESUME) : 1 }]
+file delete -force $::env(ECO_OUTPUT)
+if { $first > 1 } {
+  foreach file [glob -nocomplain -directory $work pass*_*] {
+    if { [regexp {/pass(\d+)_[^/]*$} $file match number] && $number >= $first } {
+      file delete $file
+    }
+  }
+  foreach file [glob -nocomplain -directory $work *_pass*.log] {
+    if { [regexp {_pass(\d+)\.log$} $file match number] && $number >= $first } {
+      file delete $file
+    }
+  }
+  rebuild_state [expr { $first - 1 }]
 } else {
   file mkdir $work
-  file delete -force {*}[glob -nocomplain $work/*] $::env(ECO_OUTPUT)
+  file delete -force {*}[glob -nocomplain $work/*]
+  set sessions {}
 }
 set start [clock seconds]
 for { set pass $first } { 1 } { incr pass } {
+  set before [llength $::sessions]
+  if { $pass == $first && $first > 1 } {
+    lappend ::sessions "  (resumed at pass $first on the files of the passes before it)"
+  }
   session prepare
   session route
-  set all [expr { [file exists $work/all_routed.wires] ? [read_wires $work/all_routed.wires] : {} }]
   set routed [read_wires $work/routed.wires]
-  set all [dict merge $all $routed]
-  write_file $work/all_routed.wires "[join [lmap name [lsort [dict keys $all]] { list $name [dict get $all $name] }] \n]\n"
-  set corners [string trim [read_file $work/corners.txt]]
+  set count [llength [split [string trim [read_file $work/corners.txt]] "\n"]]
+  if { [string trim [read_file $work/corners.txt]] == "" } {
+    set count 0
+  }
+  lappend ::sessions "  pass $pass: [dict size $routed] nets routed, $count held nets at corner spacing"
   foreach name { prepare route } {
     file rename -force $work/$name.log $work/${name}_pass$pass.log
   }
   foreach name { corners.txt routed.wires pass_nets.txt } {
     file copy -force $work/$name $work/pass${pass}_$name
   }
-  if { $corners == "" } {
-    lappend ::sessions "  pass $pass: [dict size $routed] nets routed, no held net at corner spacing"
+  write_file $work/pass${pass}_sessions.txt [lrange $::sessions $before end]
+  rebuild_state $pass
+  if { $count == 0 } {
     break
   }
-  set lines [split $corners "\n"]
-  lappend ::sessions "  pass $pass: [dict size $routed] nets routed, [llength $lines] held nets at corner spacing"
-  set opened [route_nets]
-  set request {}
-  set channel [open $work/corners_opened.txt a]
-  foreach line $lines {
-    lassign $line held other reason
-    if { ![dict exists $opened $held] } {
-      puts $channel [list $held "$reason, after pass $pass"]
-    }
-    dict set request $held {}
-    dict set request $other {}
-  }
-  close $channel
-  write_file $work/pass_request.txt "[join [dict keys $request] \n]\n"
-  write_file $work/sessions.txt $::sessions
-  write_file $work/last_pass.txt "$pass\n"
   if { $pass >= $passes } {
     write_report
     error "held nets at corner spacing from routed ones remain after $pass passes, see $work/pass${pass}_corners.txt"
