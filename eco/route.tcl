@@ -549,6 +549,91 @@ proc corner_conflicts { nets } {
   return $conflicts
 }
 
+# Held nets near a pass's nets, for the passes after the first. The router keeps the corner rule against
+# a net whose wire it reads as fixed routing, though not against special wiring: so near the nets that a
+# later pass routes again, the held nets keep their wires as regular wires of type FIXED, which the router
+# neither rips up nor routes (on a trial pass of 39 nets, with 6,709 such nets, the pairs at corner spacing
+# fell to 1, and no fixed net's wire changed). A held net is near when a shape of it on M1 to M3 lies
+# within 2 um of a cell of a pass net, or of the wire that an earlier pass, or the start database, gave a
+# pass net. Returns {name fixed ...}.
+proc near_nets { nets } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set halo [expr { 2 * $units }]
+  set bin $units
+  set region {}
+  set earlier [read_wires $::work/all_routed.wires]
+  set start [read_wires $::work/before.wires]
+  set boxes {}
+  dict for { name reason } $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set text [expr { [dict exists $earlier $name] ? [dict get $earlier $name] : [dict get $start $name] }]
+    set last {}
+    foreach item $text {
+      set op [lindex $item 0]
+      if { $op in { P J S W } } {
+        set last {}
+      } elseif { $op in { p e } } {
+        lassign $item op x y
+        if { $last != {} } {
+          lassign $last lx ly
+          lappend boxes [list [expr { min($x, $lx) }] [expr { min($y, $ly) }] [expr { max($x, $lx) }] [expr { max($y, $ly) }]]
+        } else {
+          lappend boxes [list $x $y $x $y]
+        }
+        set last [list $x $y]
+      }
+    }
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for { set i [expr { ($x1 - $halo) / $bin }] } { $i <= ($x2 + $halo) / $bin } { incr i } {
+      for { set j [expr { ($y1 - $halo) / $bin }] } { $j <= ($y2 + $halo) / $bin } { incr j } {
+        dict set region "$i $j" 1
+      }
+    }
+  }
+  set near {}
+  foreach net [$block getNets] {
+    if { ![routable $net] || [dict exists $nets [$net getName]] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set found 0
+    foreach rectangle [wire_rectangles $net] {
+      lassign $rectangle layer x1 y1 x2 y2
+      if { $layer ni { M1 M2 M3 } } {
+        continue
+      }
+      for { set i [expr { $x1 / $bin }] } { $i <= $x2 / $bin && !$found } { incr i } {
+        for { set j [expr { $y1 / $bin }] } { $j <= $y2 / $bin && !$found } { incr j } {
+          set found [dict exists $region "$i $j"]
+        }
+      }
+      if { $found } {
+        dict set near [$net getName] fixed
+        break
+      }
+    }
+  }
+  return $near
+}
+
+# a net's wire encoded again with every path of type FIXED
+proc fix_wire { net } {
+  set text {}
+  foreach item [wire_text $net] {
+    switch -- [lindex $item 0] {
+      P { lset item 2 FIXED }
+      J - S - W { lset item 3 FIXED }
+    }
+    lappend text $item
+  }
+  splice_wire $net $text
+}
+
 if { $step == "route" } {
   read_technology
   read_def $::work/scratch.def
@@ -568,7 +653,15 @@ if { $step == "route" } {
       error "$name kept its wire in the DEF"
     }
   }
-  puts "held nets made special: [hold_wires $nets]"
+  set fixed {}
+  if { [file exists $::work/pass_request.txt] } {
+    set fixed [near_nets $nets]
+    dict for { name value } $fixed {
+      fix_wire [$block findNet $name]
+    }
+  }
+  puts "held nets near the pass's nets, kept as fixed wires: [dict size $fixed]"
+  puts "held nets made special: [hold_wires [dict merge $nets $fixed]]"
   puts "nets to route: [dict size $nets]"
 
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -752,7 +845,7 @@ proc write_report { } {
     set iterations [regexp -all -inline {Start (\d+)\S* [a-z ]*iteration} $log]
     set counts [regexp -all -inline {Number of violations = (\d+)} $log]
     lappend lines "  router markers after each iteration: [join [lmap { count_match count } $counts { set count }] {, }]"
-    foreach pattern { {held nets made special: \d+} {router violations \d+} {held and routed shapes diagonally[^\n]*} {held nets at corner spacing[^\n]*} {\[INFO GRT-\d+\] Total wirelength[^\n]*} } {
+    foreach pattern { {held nets near the pass.s nets, kept as fixed wires: \d+} {held nets made special: \d+} {router violations \d+} {held and routed shapes diagonally[^\n]*} {held nets at corner spacing[^\n]*} {\[INFO GRT-\d+\] Total wirelength[^\n]*} } {
       set found [regexp -inline $pattern $log]
       if { $found != "" } {
         lappend lines "  [lindex $found 0]"
@@ -767,8 +860,8 @@ proc write_report { } {
 
 # A pass prepares and routes. Where its routed wires stand at corner spacing from held ones, the next pass
 # routes both nets of each such pair again, and every net that either has met at corner spacing in an
-# earlier pass, with every other net, the earlier passes' routes among them, held; a held net that the route
-# had not opened is opened then, with its reason. (In the third ECO run, routing only the pair again left a
+# earlier pass, with every other net, the earlier passes' routes among them, held (near the pass's nets as
+# fixed wires, see near_nets); a held net that the route had not opened is opened then, with its reason. (In the third ECO run, routing only the pair again left a
 # chain: one routed net met a new held one in each of passes 5, 6 and 7.) A route whose last pass still
 # finds a pair fails.
 #
