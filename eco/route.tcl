@@ -553,7 +553,8 @@ proc corner_conflicts { nets } {
 # a net whose wire it reads as fixed routing, though not against special wiring: so near the nets that a
 # later pass routes again, the held nets keep their wires as regular wires of type FIXED, which the router
 # neither rips up nor routes (on a trial pass of 39 nets, with 6,709 such nets, the pairs at corner spacing
-# fell to 1, and no fixed net's wire changed). A held net is near when a shape of it on M1 to M3 lies
+# fell to 1, and no fixed net's wire changed). A net on a pin of a scan flip-flop stays special (see below).
+# A held net is near when a shape of it on M1 to M3 lies
 # within 2 um of a cell of a pass net, or of the wire that an earlier pass, or the start database, gave a
 # pass net. Returns {name fixed ...}.
 proc near_nets { nets } {
@@ -599,6 +600,18 @@ proc near_nets { nets } {
   set near {}
   foreach net [$block getNets] {
     if { ![routable $net] || [dict exists $nets [$net getName]] || [$net getWire] == "NULL" } {
+      continue
+    }
+    # DRT-1231 stopped a trial at the SI pin of an SDFHx1 on such a fixed net, as on the untouched nets of
+    # release 1.0's ECO routes, so a net on a scan flip-flop's pin stays special wiring
+    set scan 0
+    foreach iterm [$net getITerms] {
+      if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+        set scan 1
+        break
+      }
+    }
+    if { $scan } {
       continue
     }
     set found 0
