@@ -20,14 +20,14 @@ fail() {
   exit 1
 }
 
-for tool in openroad verilator awk sed tac; do
+for tool in openroad verilator awk sed tac python3; do
   command -v $tool > /dev/null || fail "no $tool"
 done
 
 # the scan shift simulation's cell models: the kit's combinational ones read in place, and its own sequential ones
 cells="$kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_OA_RVT_TT_201020.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 sources="$here/sce_power_top.sv $bench $root/checks/scan_shift/sequential_cells.v $root/tb/fakeram_256x128.v $cells"
-for file in $odb $sdc $here/power.tcl $root/checks/scan_shift/netlist.tcl $sources; do
+for file in $odb $sdc $here/power.tcl $here/vcd_scope.py $root/checks/scan_shift/netlist.tcl $sources; do
   [ -f $file ] || fail "missing $file"
 done
 if [ -n "$SPEF" ]; then
@@ -84,6 +84,11 @@ for window in full idle; do
   expected_last=$(awk -v time=$to 'BEGIN { printf "#%.0f", time * 1000 }')
   [ "$first $last" = "$expected_first $expected_last" ] \
     || fail "the $window dump spans ${first#\#} to ${last#\#} ps, not $from to $to ns"
+  # only the design's signals, since read_vcd stops on some of the bench's own (vcd_scope.py)
+  mv $build/$window.vcd $build/${window}_bench.vcd
+  python3 $here/vcd_scope.py $scope $build/${window}_bench.vcd $build/$window.vcd > $build/scope_$window.log 2>&1 \
+    || fail "the $window dump has no scope $scope: $(cat $build/scope_$window.log)"
+  rm $build/${window}_bench.vcd
   echo "POWER $window window: $from to $to ns, $cycles core_clk cycles, $(du -m $build/$window.vcd | cut -f 1) MB of dump"
 done
 
