@@ -96,7 +96,7 @@ The plan of the change was then fixed as below.
      - With untouched wires kept, each detailed route took about 1,500 s and stopped on another D, SE or SI pin of SDFHx1_ASAP7_75t_L whose wire lands on the M2 strap away from the M1 access point, and 373 M1 and M2 spacing markers stood after every first iteration.
      - serious
      - Mend the cause before the first attempt and locate the standing markers; a route of the whole block stays only as a recorded fallback.
-     - the ECO's route (eco/route.tcl): one attempt of 713 s with no DRT-1231 in the first run, every other wire unchanged; its corner-spacing markers against held wires are open (runs/eco_rounds.rst)
+     - the ECO's route (eco/route.tcl): no DRT-1231 on any net it holds as special wiring, every other wire unchanged, in all three runs; the corner-spacing markers against held wires of the first two runs are mended in the third by a check of routed against held shapes and further passes, whose sign-off passed drc and routing (runs/eco_rounds.rst); that route took 4,284 s, more than the whole block's 3,081 s, and one DRT-1231 at an SDFHx1 SI pin stopped a trial form that held nets as fixed wiring
 
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

@@ -1,10 +1,11 @@
-Release 1.1 ECO, first runs
-===========================
+Release 1.1 ECO runs
+====================
 
 Release 1.1 adds the ROUNDS field (a shard of 2^n rows) to release 1.0 as a functional ECO on its routed and repaired database before fill, results/11_eco.odb.
 The runs below were made on eight threads in a copy of the release run's build folder (hard links to its files, so that release 1.0's stages were up to date and did not run).
 The first run, with the scripts of commits 0ea5b6a to 27e80e5, went from the patch to the ECO's sign-off, which failed on three checks and two of its own items (below).
 The second run, with the patch's fix of commit 1d51976, went the same way and failed on four checks (below).
+The third run mended the corner-spacing markers of the second in the route, and its sign-off passed (SIGNOFF PASS sce_eco, below); runs/release_1_1.rst compares its figures with release 1.0's.
 Figures are the first run's unless marked.
 
 The patch
@@ -265,7 +266,85 @@ The own checks on the second run's database: scan shift passed (8 chains, 939, 9
 The idle power check failed: its power analysis stopped with ``Error: power.tcl, 293 stoll`` while reading the workload's VCD, which names the new flip-flops' output nets u_regs/rounds[0]_state and so on, a bracket inside a name.
 The patch now names those nets without brackets (after 1d51976); that change has not run.
 
-doc/images/sce_eco_cells.png is the second run's placed cells with the 336 that the ECO added marked (eco/image.tcl): a column down the middle of the die, from the loader's count near the centre through the sequencer to the register slave at the South edge.
+doc/images/sce_eco_cells.png is now the third run's final database, with the 336 cells that the ECO added marked (eco/image.tcl): a column down the middle of the die, from the loader's count near the centre through the sequencer to the register slave at the South edge.
+
+The third run: corner spacing against held wires
+------------------------------------------------
+
+The third run (scripts of commits 0bf90b0 to 1e6374e, goals of 33fe381) mends the corner-spacing markers of the second, and starts from the patch of commit b5cbe0f, whose new flip-flops' output nets have no bracket in their names (eco_state0 to eco_state7), for the power check's VCD reader.
+The patch, its placement and its repair came out as in the second run: 302 cells and 8 flip-flops added, 154 removed, 595 nets with changed pins, ``PATCH PROVED 569 registers``, 26 repair cells.
+
+Where the markers come from.
+The router keeps the corner-to-corner rule of M2 and M3 (0.020 um between convex corners, taken as the larger of the two axis gaps) among the wires that it routes, but not against the held nets' special wiring, and its own count was 0 in both earlier runs.
+Most of the second run's markers were of one kind: a routed wire on the track next to a held one, 0.018 um away, whose end lines up with the held wire's end (a gap of 0 along the track), where the rule wants an overlap or 0.020 um.
+
+The check.
+eco/route.tcl now checks every routed shape on M1 to M3 against every held shape on the same layer: where the two lie diagonally (no overlap in either axis, a gap of 0 allowed in one), closer than the corner spacing in both axes, and the facing corners are corners of their nets' polygons with one of them convex, the held net is named with the routed one.
+On the second run's final database (`make eco-corners-db`) it named 65 held nets, among them a net of each of that run's 68 markers, so it finds what sign-off found there.
+Its first form (both gaps above 0, any two rectangles) named 240 and reached six of the markers only through other pairs of the same nets; it was replaced before any route used its result.
+
+The route in passes.
+A pass that leaves a pair at corner spacing makes the next pass route both nets of each pair again, with every net that either has met before; a held net opened so is listed in the stage's report with its reason.
+Five forms were tried in this run, each from the same first pass (647 nets: 486 listed, 161 held nets opened beside new cells; 64 held nets at corner spacing after it):
+
+.. list-table:: held nets at corner spacing after each pass
+   :header-rows: 1
+
+   * - form
+     - commit
+     - after each pass
+     - outcome
+   * - every net of the route routed again in each pass, every other net special wiring
+     - 37c9130
+     - 64, 38
+     - stopped after its second pass: each new route made new pairs elsewhere
+   * - only the pairs routed again, the earlier passes' routes held
+     - 25615a0, 06e3862
+     - 64, 39, 13, 6, 1, 1, 1
+     - stopped at the pass limit: one routed net (u_tree/u_mul_b/_05495_) met a new held net in each of passes 5, 6 and 7
+   * - the pairs and every net that either had met before
+     - 573406b
+     - 64, 39, 17, 14
+     - the fifth pass stopped on one metal-spacing marker between two nets, which stood for 14 iterations
+   * - as the third, with the held nets near the pass's nets as fixed regular wiring
+     - 0152eeb
+     - 64, then a stop
+     - DRT-1231 at the SI pin of an SDFHx1 on a fixed net, in the second pass
+   * - as the fourth, with the nets on a scan flip-flop's pin left special
+     - 1e6374e
+     - 64, 12, 5, 1, 0
+     - done in five passes
+
+The router does keep the corner rule against a net whose wire it reads as fixed regular routing (wire type FIXED), which it neither rips up nor routes: on a trial pass of 39 nets with 6,709 such nets around them, the pairs fell to 1, and no fixed net's wire changed.
+So from the second pass on, the held nets with a shape on M1 to M3 within 2 um of a pass net's cells or earlier wire keep their wires as fixed regular wiring in the scratch session (17,500 in the second pass, 2,034 in the fifth), and the nets on a scan flip-flop's pin stay special, since DRT-1231 stopped the fourth form there.
+The fixed and the special wiring are the scratch session's alone: the route splices only the routed nets into the input database, and compares every other net's decoded wire before and after.
+Each pass leaves its nets, wires, pairs and times in the work folder, and the state after a pass is made from those files alone, so `ECO_ROUTE_RESUME=N` starts a stopped route again at pass N on the files of the passes before it.
+The third form was resumed at pass 3 on the second form's first two passes, and the fourth and fifth at pass 2 on its first pass; no route of this run went from the first pass to the last in one call, and a route from the start of the fifth form has not run.
+
+When the second form stopped at its pass limit, make eco-signoff went on, as it then did after any failed build, and started the sign-off command, with --record, on the second run's older database; it was stopped during its first checks, before it wrote anything (runs/signoff.csv was unchanged), and eco-signoff now stops when the ECO's build fails.
+
+.. code-block:: text
+
+   nets routed: 723 (486 listed, 237 other nets opened: 161 beside new cells, 76 at corner spacing)
+   pass 1: 647 nets routed, 64 held nets at corner spacing        prepare 87 s, route 693 s, 13.1 GB
+   pass 2: 119 nets routed, 12, 17,500 held nets fixed            prepare 64 s, route 1,093 s, 25.6 GB
+   pass 3: 35 nets routed, 5, 11,103 fixed                        prepare 56 s, route 979 s, 23.5 GB
+   pass 4: 17 nets routed, 1, 6,485 fixed                         prepare 60 s, route 765 s, 21.8 GB
+   pass 5: 4 nets routed, 0, 2,034 fixed                          prepare 54 s, route 415 s, 12.9 GB
+   splice 2 s, check 17 s
+   held nets: 67,715, decoded wires sha256 4d4b796f... before and 4d4b796f... after
+   nets that differ from the input or from the router: 0
+
+The five passes took 4,284 s in all (780 s for the first, 3,504 s from the resumed second to the check), more than the 3,081 s of release 1.0's route of the whole block, and 25.6 GB at most: the passes with fixed wiring spend their time on the router's 17,500 fixed nets, not on the nets that they route.
+So item 6's aim, a route cheaper than the whole block's, is met by the first pass (780 s) but not by the route as a whole; a smaller region of fixed wiring, or fixed wiring from the first pass on, is untried.
+
+Sign-off of the third run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's stage 11 read func setup +24.6, +142.9 and +198.8 ps and hold +6.5, +9.9 and +4.7 ps at SS, TT and FF from its own extraction, and passed the routed database through unchanged; the views' reading passed.
+`make eco-signoff ECO_SIGNOFF_FLAGS=--record` then ended in SIGNOFF PASS sce_eco: 29 checks passed, among them drc (0 markers on 97 of 484 windows), routing (0 router-rule violations), frozen (0 moved, 0 resized), equiv, rtl, gatesim and goals (nets_rerouted 869, at most 877), and antenna, rebuilt, levels, faults and record had nothing to judge (the --record run wrote the configuration's 36 figures to runs/signoff.csv).
+The own checks on its build: scan shift (8 chains: 939, 943, 939, 939, 939, 939, 939 and 51), four-state outputs, latency (7 cycles on all 511 pairs), the SLVT share (0.30%, 206 of 67,628 cells), the placement targets (8 checks) and the lockstep bench (seeds 1 and 2) passed; the power check failed inside make on the same ``stoll``, which came from the bench's own variables in the dump, not from the net names, and after checks/power kept only the design's scope of each dump it passed alone on this build (idle 2.146 mW against 43.713 mW at full load, 4.91%; runs/release_1_1.rst).
+The figures and the comparison with release 1.0 are in runs/release_1_1.rst.
 
 Spare cells
 -----------
@@ -277,3 +356,5 @@ Not run or not checked
 ----------------------
 
 - These runs used a copy of the release run's build, not a clean checkout; `make signoff` of the 1.1 commit from an empty build folder has not run.
+- The third run's route was resumed at its second pass on the files of its first; a route of its form from the first pass in one call has not run.
+- No seeded DRC draws ran on an ECO database; sign-off's deck judged 97 of the 484 windows in each run.

@@ -147,3 +147,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 29 corner-spacing markers (97 of 484 windows), router rules 68, each between a routed and a held net; SIGNOFF FAIL (drc, routing, goals, record)
      - 9,880 cells, 11,236 banks
      - eco_rounds.rst
+   * - release 1.1 ECO, third run: corner check and passes in the route
+     - 0bf90b0 to 1e6374e, goals 33fe381 (ECO on release 1.0's build, route resumed at pass 2)
+     - GDS, views, sign-off of signoff/sce_eco.toml with --record, own checks
+     - +24.6 (FF +198.8)
+     - 0
+     - +6.5 (TT +9.9, FF +4.7)
+     - 0
+     - 0 (97 of 484 windows), router rules 0; SIGNOFF PASS
+     - 9,880 cells, 11,236 banks
+     - eco_rounds.rst, release_1_1.rst

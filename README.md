@@ -12,22 +12,19 @@ The placed block with its units coloured is doc/images/sce_placed.png (runs/plac
 
 ## Status
 
-Release 1.0 is commit b6da4d9, and it is the release: release 1.1 is not yet signed off.
+Release 1.0 is commit b6da4d9, and it is the release: release 1.1's ECO passed its sign-off (SIGNOFF PASS sce_eco) on a development build, but its release run has not been made, so it is not released.
 
-Release 1.1 adds the ROUNDS register (offset 0x18), which sets a shard of 2^n rows for n from 1 to 9 (reset value 9, at which the block behaves as release 1.0 cycle by cycle), as a functional ECO on release 1.0's routed database (runs/eco_rounds.rst).
+Release 1.1 adds the ROUNDS register (offset 0x18), which sets a shard of 2^n rows for n from 1 to 9 (reset value 9, at which the block behaves as release 1.0 cycle by cycle), as a functional ECO on release 1.0's routed database (runs/eco_rounds.rst, runs/release_1_1.rst).
 Release 1.0's RTL, bench, model and flow stay as they are, so `make` still builds release 1.0; the change to the RTL, the bench and the model is eco/rounds.patch, which make applies to a copy in build/eco/src, and the ECO's scripts, its lockstep bench and its sign-off configuration (signoff/sce_eco.toml) are in eco/ and signoff/.
-Closed for release 1.1: the RTL change, the bench (every n against the model, back-pressure, a change of n, writes while busy and out of range), the model, the lockstep bench against release 1.0 at n = 9, the documents, and the ECO's function sign-off in CI (lock, design, bench, coverage 100%, mutants 30/30 and 19/20); the netlist patch, proved register by register against the patched RTL, its placement with every start cell locked, its repair, and the route of the changed nets with every other wire held (713 s, against 3,081 s for release 1.0's route of the whole block).
-The ECO's sign-off (runs/eco_rounds.rst) on its second run (commit 1d51976) passed 26 checks, among them equiv, rtl, gatesim (the ROUNDS tests on the routed netlist), frozen (no start cell moved or resized), electrical, slack at every corner (func setup +7.3, +118.0, +174.7 ps and hold +6.2, +9.8, +4.9 ps at SS, TT, FF), LVS, power and IR drop, and failed four:
-drc and routing (29 deck and 68 router-rule corner-to-corner spacing markers on M2 and M3, every one between a routed and a held wire, which the router's own count with the held nets as special wiring did not show);
-goals (nets_rerouted 802 against a plan of 800);
-and record (the ECO's configuration has no row in runs/signoff.csv until a run with --record).
-Of the own checks on that run, scan shift, four-state outputs, latency, SLVT share (0.30%), placement targets and the lockstep bench passed, and the idle power check failed, its VCD reader stopping on the new nets' bracketed names, which the patch no longer makes (not yet run).
-Open for release 1.1: the corner-spacing markers, the power check, the ECO's sign-off passing, and one `make signoff` of the release commit from a clean checkout.
+Closed for release 1.1: the RTL change, the bench (every n against the model, back-pressure, a change of n, writes while busy and out of range), the model, the lockstep bench against release 1.0 at n = 9, the documents, and the ECO's function sign-off in CI (lock, design, bench, coverage 100%, mutants 30/30 and 19/20); the netlist patch, proved register by register against the patched RTL, its placement with every start cell locked, its repair, and the route of the changed nets with every other wire held.
+The ECO's third run (scripts of commits 0bf90b0 to 1e6374e, goals of 33fe381, on a hard-linked copy of the release run's build) ended in SIGNOFF PASS sce_eco: 29 checks passed, among them frozen (0 start cells moved or resized, 336 cells added, 154 removed, 869 nets rerouted), equiv, rtl, gatesim, drc, routing, slack (func setup +24.6, +142.9, +198.8 ps and hold +6.5, +9.9, +4.7 ps at SS, TT, FF) and goals, and its --record run wrote the ECO's row of runs/signoff.csv; of the own checks on that build, scan shift, four-state outputs, latency, SLVT share (0.30%), placement targets and the lockstep bench passed inside `make eco-signoff`, and the idle power check, which failed there on the VCD reader, passed alone on the same build (4.91%) once checks/power kept only the design's scope of each dump.
+Its route checks every routed shape against the held wires for the corner-to-corner rule, which the router keeps only among its own wires and against fixed regular wiring, and routes the pairs it finds again in further passes: five passes, 4,284 s, more than the 3,081 s of release 1.0's route of the whole block, and that run's route was resumed at its second pass on the files of its first.
+Open for release 1.1: one `make signoff` of the release commit from a clean checkout with an empty build folder, with `signoff run signoff/sce_eco.toml --release` on the same build; the route's time; and a route of its last form from the first pass to the last in one call.
 
 For release 1.0, `make signoff` on a clean checkout of b6da4d9, with an empty build folder, ended in SIGNOFF PASS (29 checks passed, among them the record check against runs/signoff.csv; 5 with nothing to judge), with every own check passing and make exiting 0, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS as well, with nothing open.
 Its record is runs/release_1_0.rst, and the figures below come from that run.
 The release run rebuilt the design of the third full pass's last run (commit 94a817a, runs/full_third.rst): the same synthesized netlist, every stage report the same but for run times, and a GDS that KLayout's strmcmp finds equal, so the figures equal that pass's.
-The commits after b6da4d9 add the release record, a window map in flow/drc_windows.py and release 1.1's eco/ and signoff/sce_eco.toml, and change no stage of release 1.0 (checks/power/run.sh takes another bench by TB=, and its default is release 1.0's).
+The commits after b6da4d9 add the release record, a window map in flow/drc_windows.py and release 1.1's eco/ and signoff/sce_eco.toml, and change no stage of release 1.0 (checks/power/run.sh takes another bench by TB=, and its default is release 1.0's; it now reads only the design's scope of each dump, and gave release 1.0's figures again on the release run's build: 2.134 and 43.692 mW, 4.88%).
 The RTL is that of commit 89af292 with the bank assertion moved into sce at 03e55dc, which synthesis removes, and the outline (211.68 um square) is a locked limit.
 This is a single flat level, so there is no flat timing across a hierarchy to check.
 
@@ -89,6 +86,7 @@ A function or metal-only change goes through the same stage, with its edits list
 In the release run, on eight threads from an empty build folder, synthesis to detailed route took 77 min (detailed route 46 min), the ECO stage 59 min (its route of the whole block 51 min), and the final stage, views and their reading, reports and the sign-off command 61 min (the sign-off command 25 min); the own checks then took 19 min.
 
 `make eco-signoff` builds and signs off release 1.1 on release 1.0's build: the patched RTL's synthesis, the patch and its proof, placement, repair and route (stage 12, eco/eco.mk), then release 1.0's own stage 11, final stage and views in build/eco/flow, the sign-off command on signoff/sce_eco.toml and every own check on that build; `make signoff` runs it after release 1.0's sign-off.
+It stops when the ECO's build fails, so that no sign-off judges an older database, and `ECO_ROUTE_RESUME=N` starts a route that stopped at its pass limit again at pass N, on the files of the passes before it.
 
 | folder | contents |
 |---|---|
