@@ -315,7 +315,8 @@ Five forms were tried in this run, each from the same first pass (647 nets: 486 
      - 64, 12, 5, 1, 0
      - done in five passes
 
-The router does keep the corner rule against a net whose wire it reads as fixed regular routing (wire type FIXED), which it neither rips up nor routes: on a trial pass of 39 nets with 6,709 such nets around them, the pairs fell to 1, and no fixed net's wire changed.
+The router does keep the corner rule against a net whose wire it reads as fixed regular routing (wire type FIXED), which it neither rips up nor routes: on a trial pass of 39 nets with 6,709 such nets around them (a trial copy of the route step on the third form's fifth-pass scratch database, four threads, not kept in the repository), the pairs fell to 1, and no fixed net's wire changed.
+A first trial with every held net as fixed regular wiring reached 29 GB and was stopped in the router's first iteration.
 So from the second pass on, the held nets with a shape on M1 to M3 within 2 um of a pass net's cells or earlier wire keep their wires as fixed regular wiring in the scratch session (17,500 in the second pass, 2,034 in the fifth), and the nets on a scan flip-flop's pin stay special, since DRT-1231 stopped the fourth form there.
 The fixed and the special wiring are the scratch session's alone: the route splices only the routed nets into the input database, and compares every other net's decoded wire before and after.
 Each pass leaves its nets, wires, pairs and times in the work folder, and the state after a pass is made from those files alone, so `ECO_ROUTE_RESUME=N` starts a stopped route again at pass N on the files of the passes before it.
