@@ -228,3 +228,30 @@ $(ECO_REPORTS)/eco_final.png: $(ECO_FINAL) eco/image.tcl
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui eco/image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
 	grep "^cells marked" $(ECO_LOGS)/eco_image.log
 	test -s $@
+
+# Further draws of sign-off's DRC windows on the ECO's layout, one folder a seed, and how many of the windows
+# that the ECO changed (its routed wires and the patch's cells) the sign-off run and these draws judged.
+ECO_DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+ECO_DRC_DRAWS = build/signoff/sce_eco/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
+
+.PHONY: eco-drc-draws eco-drc-windows
+eco-drc-draws:
+	@status=0; \
+	for seed in $(ECO_DRC_SEEDS); do \
+	  $(ECO_SIGNOFF) --only drc --seed $$seed --out build/signoff/eco_drc_seed$$seed || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-drc-windows || status=1; \
+	exit $$status
+
+eco-drc-windows:
+	$(or $(PYTHON_EXE),python3) eco/drc_touched.py $(ECO_RESULTS) $(ECO_DRC_DRAWS) > build/signoff/eco_drc_windows.txt
+	cat build/signoff/eco_drc_windows.txt
+
+# Slack at every endpoint and clock arrival at every sink of release 1.0's sign-off run against the ECO's, to
+# trace a figure that moved (eco/compare_timing.py).
+ECO_COMPARE_BASE ?= build/signoff/sce
+
+.PHONY: eco-compare-timing
+eco-compare-timing:
+	$(ECO_PYTHON) eco/compare_timing.py $(ECO_COMPARE_BASE) build/signoff/sce_eco func shift > build/signoff/eco_compare_timing.txt
+	cat build/signoff/eco_compare_timing.txt
