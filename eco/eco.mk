@@ -72,6 +72,13 @@ $(ECO_NETLIST): $(ECO_SRC)/applied FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH) RTL='$(ECO_RTL)' synth
 endif
 
+# The stamp macro makes release 1.0's stamp folder only, so the ECO's stamps make their own first: from an
+# empty build folder, the start stamp is the first that make reaches.
+$(ECO_STAMPS):
+	mkdir -p $@
+
+$(addprefix $(ECO_STAMPS)/,flat start patch apply repair route): | $(ECO_STAMPS)
+
 $(ECO_STAMPS)/flat: $(ECO_NETLIST) FORCE
 	$(call stamp,$< eco/flatten.tcl,$(OPENROAD_VERSION))
 
