@@ -86,7 +86,7 @@ The plan of the change was then fixed as below.
      - Release 1.0's own ECO stage (flow/eco.tcl) is the input of its final stage, so editing it to mend the route rebuilds release 1.0 with other wires, and the record check judges a database that was never signed off.
      - serious
      - Release 1.0's RTL and scripts stay byte for byte; the scripts of the 1.1 ECO live in eco/.
-     - ``make signoff`` of the 1.1 commit, whose release 1.0 sign-off must pass the record check against runs/signoff.csv; not yet run
+     - ``make signoff`` of the 1.1 commit, whose release 1.0 sign-off must pass the record check against runs/signoff.csv: passed in release 1.1's release run (record 20 of 20 items), on release 1.0's stages built from an empty build folder (runs/release_1_1.rst)
    * - C4
      - Without a bound on nets_rerouted, frozen cannot show that untouched nets kept their wires, and equiv and rtl prove the netlist against the patched RTL, not that ROUNDS = 9 behaves as release 1.0 cycle by cycle.
      - serious
@@ -96,7 +96,7 @@ The plan of the change was then fixed as below.
      - With untouched wires kept, each detailed route took about 1,500 s and stopped on another D, SE or SI pin of SDFHx1_ASAP7_75t_L whose wire lands on the M2 strap away from the M1 access point, and 373 M1 and M2 spacing markers stood after every first iteration.
      - serious
      - Mend the cause before the first attempt and locate the standing markers; a route of the whole block stays only as a recorded fallback.
-     - the ECO's route (eco/route.tcl): no DRT-1231 on any net it holds as special wiring, every other wire unchanged, in all three runs; the corner-spacing markers against held wires of the first two runs are mended in the third by a check of routed against held shapes and further passes, whose sign-off passed drc and routing (runs/eco_rounds.rst); that route took 4,284 s, more than the whole block's 3,081 s, and one DRT-1231 at an SDFHx1 SI pin stopped a trial form that held nets as fixed wiring
+     - the ECO's route (eco/route.tcl): no DRT-1231 on any net it holds as special wiring, every other wire unchanged, in all three runs; the corner-spacing markers against held wires of the first two runs are mended in the third by a check of routed against held shapes and further passes, whose sign-off passed drc and routing (runs/eco_rounds.rst), and in release 1.1's release run from the first pass in one call (runs/release_1_1.rst); that route took 4,284 s in the third run and 3,950 s in the release run, more than the whole block's 3,081 s, and one DRT-1231 at an SDFHx1 SI pin stopped a trial form that held nets as fixed wiring
 
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

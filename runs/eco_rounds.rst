@@ -356,6 +356,6 @@ A metal-only version of this patch would have needed these cells placed as spare
 Not run or not checked
 ----------------------
 
-- These runs used a copy of the release run's build, not a clean checkout; `make signoff` of the 1.1 commit from an empty build folder has not run.
-- The third run's route was resumed at its second pass on the files of its first; a route of its form from the first pass in one call has not run.
-- No seeded DRC draws ran on an ECO database; sign-off's deck judged 97 of the 484 windows in each run.
+- These runs used a copy of release 1.0's release-run build, not a clean checkout. Release 1.1's release run (runs/release_1_1.rst) made `make signoff` from a clean checkout afterwards.
+- The third run's route was resumed at its second pass on the files of its first. Release 1.1's release run routed the same form from the first pass to the last in one call, with the same passes and the same wires.
+- In these runs sign-off's deck judged 97 of the 484 windows in each run; the seeded draws on the third run's layout are in runs/release_1_1.rst.

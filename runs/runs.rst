@@ -157,3 +157,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows), router rules 0; SIGNOFF PASS
      - 9,880 cells, 11,236 banks
      - eco_rounds.rst, release_1_1.rst
+   * - release 1.1, make signoff from a clean checkout (second call in the same build), then signoff run --release on sce_eco.toml
+     - 7cd271b, then 0f708d2
+     - release 1.0 from synthesis and its sign-off; the ECO from its first step, GDS, views, both sign-offs, own checks
+     - +24.6 (FF +198.8)
+     - 0
+     - +6.5 (TT +9.9, FF +4.7)
+     - 0
+     - 0 (97 of 484 windows; 109 of the 128 windows that the ECO changed over 13 draws of the same layout), router rules 0; SIGNOFF PASS both, record passed; --release SIGNOFF PASS
+     - 9,880 cells, 11,236 banks
+     - release_1_1.rst
