@@ -59,7 +59,7 @@ This is a single flat level, so there is no flat timing across a hierarchy to ch
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the 20th proved equivalent) | release run, sign-off mutants |
 | coverage | 90% of lines and branches | 100% | release run, sign-off coverage |
 
-Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the release run), the integration notes (doc/integration.rst), the own checks, sign-off, and release 1.0.
+Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the release run), the integration notes (doc/integration.rst), the own checks, sign-off, release 1.0, and release 1.1 with its ECO flow (eco/), its sign-off configuration and its release run (open items of release 1.1 above).
 The third pass fixed the second pass's weak points at their cause (runs/closure_trials.rst, runs/full_third.rst).
 The chains are stitched again by clock leaf after the tree, which took the hold buffers from 9,796 to 2,826 (714 to 206 um2).
 The clock wire model is fitted to the extraction, and repair after global route reads the placement estimate, whose register clocks came within 10 ps of the extraction at every corner (the second pass's global-route estimate: 68 ps at SS).
