@@ -108,7 +108,7 @@ $(REPORTS)/final_timing.txt: $(foreach run,$(FINAL_TIMING),$(REPORTS)/final_$(ru
 	cat $^ > $@
 
 # GDS streamed by KLayout as ORFS does, and a picture of the routed block
-gds: $(RESULTS)/final.gds $(REPORTS)/final.png
+gds: $(RESULTS)/final.gds $(REPORTS)/final.png $(REPORTS)/final_spares.png
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	$(call openroad,gds,$(BACKEND_SETTINGS) FINAL_STEP=gds,flow/final.tcl)
@@ -117,6 +117,15 @@ $(REPORTS)/final.png: $(RESULTS)/final.odb flow/final.tcl
 	env $(COMMON_SETTINGS) $(BACKEND_SETTINGS) FINAL_STEP=image RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	  PLATFORM_SETTINGS=$(BUILD)/platform.tcl QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui flow/final.tcl > $(LOGS)/final_image.log 2>&1
+	test -s $@
+
+# the routed block with the spare cells marked, whose counts must equal the spare stage's table
+$(REPORTS)/final_spares.png: $(RESULTS)/final.odb $(RESULTS)/5_spares.tsv flow/spares_image.tcl
+	rm -f $@
+	env RESULTS=$(RESULTS) REPORTS=$(REPORTS) SPARES_TABLE=$(RESULTS)/5_spares.tsv QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui flow/spares_image.tcl > $(LOGS)/final_spares_image.log 2>&1
+	grep "^spares marked" $(LOGS)/final_spares_image.log
+	! grep -q "^ERROR" $(LOGS)/final_spares_image.log
 	test -s $@
 
 # abstract and a timing view per corner, each corner in a session of its own
