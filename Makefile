@@ -182,7 +182,7 @@ FINAL = $(RESULTS)/final.odb
 signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) handoff correlation hold-buffers || status=1; \
+	$(MAKE) handoff correlation hold-buffers port-groups || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/sce || status=1; \
 	checks/scan_shift/run.sh || status=1; \
 	checks/xprop/run.sh || status=1; \

@@ -204,9 +204,10 @@ ESTIMATES = placement global_routing
 CORRELATION = $(foreach corner,slow fast typical,$(REPORTS)/correlate_extraction_$(corner).tsv \
   $(foreach source,$(ESTIMATES),$(REPORTS)/correlate_$(source)_$(corner).tsv))
 
-.PHONY: correlation hold-buffers
+.PHONY: correlation hold-buffers port-groups
 correlation: $(REPORTS)/correlation.txt
 hold-buffers: $(REPORTS)/hold_buffers.txt
+port-groups: $(REPORTS)/port_groups.txt
 
 $(REPORTS)/correlate_extraction_%.tsv: $(RESULTS)/final.odb flow/correlate.tcl
 	$(call openroad,correlate_extraction_$*,$(BACKEND_SETTINGS) STAGE=final PARASITICS=extraction CORNER=$*,flow/correlate.tcl)
@@ -223,3 +224,9 @@ $(REPORTS)/correlation.txt: $(CORRELATION) flow/correlate.py
 
 $(REPORTS)/hold_buffers.txt: $(RESULTS)/final.odb flow/hold_buffers.tcl
 	$(call openroad,hold_buffers,$(BACKEND_SETTINGS) $(SCAN_SETTINGS) STAGE=final,flow/hold_buffers.tcl)
+
+# the input port registers' clock offsets and slacks, and the ld_valid and chal_valid cones' setup, after extraction
+$(REPORTS)/port_groups.txt: $(foreach corner,slow typical fast,$(REPORTS)/correlate_extraction_$(corner).tsv) flow/port_groups.py
+	python3 flow/port_groups.py $(REPORTS) > $@.new
+	mv $@.new $@
+	cat $@
