@@ -22,6 +22,15 @@ ECO_EDITS =
 ECO_SWAP_SETUP_ROOM = 30
 # detailed routes that one run may start, each after a DRT-1231 stop, in a session of its own
 ECO_ROUTE_ATTEMPTS = 2
+# Useful skew for a register whose D misses setup by the margin: one buffer in front of its clock pin, where
+# every path that it launches keeps ECO_SKEW_ROOM ps of setup and each of its data and scan inputs
+# ECO_SKEW_HOLD_ROOM ps of hold at every corner, for at most ECO_SKEW_LIMIT registers. The ld_valid cone ends
+# on sequencer registers of the ungated branch, which sits about 30 ps before the mean at SS, where the
+# port budget counts from.
+ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+ECO_SKEW_ROOM = 100
+ECO_SKEW_HOLD_ROOM = 15
+ECO_SKEW_LIMIT = 8
 
 ECO_SETTINGS = $(BACKEND_SETTINGS) \
   ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
@@ -33,6 +42,10 @@ ECO_SETTINGS = $(BACKEND_SETTINGS) \
   ECO_EDITS='$(ECO_EDITS)' \
   ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   ECO_SWAP_SETUP_ROOM=$(ECO_SWAP_SETUP_ROOM) \
+  ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) \
+  ECO_SKEW_ROOM=$(ECO_SKEW_ROOM) \
+  ECO_SKEW_HOLD_ROOM=$(ECO_SKEW_HOLD_ROOM) \
+  ECO_SKEW_LIMIT=$(ECO_SKEW_LIMIT) \
   ECO_THREADS=$(NUM_CORES)
 
 eco: $(RESULTS)/11_eco.odb

@@ -222,6 +222,76 @@ proc swap_for_hold { corners hold_target setup_room } {
 }
 
 # corners of one mode that miss a target
+# Useful skew: a register whose D misses setup by the margin gets one buffer in front of its clock pin when
+# every path that it launches has ECO_SKEW_ROOM ps of setup to give and each of its data and scan inputs
+# ECO_SKEW_HOLD_ROOM ps of hold, at every corner loaded, and its clock pin is no reference of the port budgets. The buffer takes the clock net's type and sits at the
+# pin; its new net is timed without wire until the stage extracts again, which for a net of one pin beside the
+# buffer is a fraction of a picosecond. Returns each skewed register with its worst setup slack before and
+# after.
+proc worst_path_slack { paths } {
+  set path [lindex $paths 0]
+  return [expr { $path eq "" ? "" : [get_property $path slack] }]
+}
+proc skew_for_setup { } {
+  set block [ord::get_db_block]
+  set skewed {}
+  set limit [expr { $::setup_target + $::setup_margin }]
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin lib_pin_name] != "D" } {
+      continue
+    }
+    # the database names of flattened cells carry escapes that the timer's names do not
+    set name [get_full_name [$pin instance]]
+    if { ![dict exists $names $name] && [dict size $names] < $::env(ECO_SKEW_LIMIT) } {
+      dict set names $name [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  # A register whose clock pin is the reference of the port budgets is left alone, since delaying it would
+  # delay every budget with it.
+  set references {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lappend references [join [lrange [split $key ,] 1 end] ,]
+  }
+  dict for { name inst } $names {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || "$name/CLK" in $references } {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    if { $clock_net == "NULL" } {
+      continue
+    }
+    set cell [get_cells $name]
+    set out [worst_path_slack [find_timing_paths -from $cell -path_delay max]]
+    if { $out eq "" || $out < $::env(ECO_SKEW_ROOM) } {
+      continue
+    }
+    set hold_ok 1
+    foreach input { D SI } {
+      set hold [worst_path_slack [find_timing_paths -to [get_pins $name/$input] -path_delay min]]
+      if { $hold ne "" && $hold < $::env(ECO_SKEW_HOLD_ROOM) } {
+        set hold_ok 0
+      }
+    }
+    if { !$hold_ok } {
+      continue
+    }
+    set before [worst_path_slack [find_timing_paths -to [get_pins $name/D] -path_delay max]]
+    set serial [dict size $skewed]
+    set box [$clock_iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+      [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+    insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [get_pins $name/CLK] -location $location \
+      -buffer_name clock_skew_eco_$serial -net_name clock_skew_eco_net_$serial
+    set new_net [[$inst findITerm CLK] getNet]
+    $new_net setSigType [$clock_net getSigType]
+    dict set skewed $name [list $before [worst_path_slack [find_timing_paths -to [get_pins $name/D] -path_delay max]]]
+  }
+  return $skewed
+}
+
 proc misses { figures } {
   set missed {}
   dict for { corner values } $figures {
@@ -423,6 +493,11 @@ if { $step == "repair" } {
     set swapped [swap_for_hold $corners [expr { $hold_target + $hold_margin }] $::env(ECO_SWAP_SETUP_ROOM)]
     note "cells swapped to a slower flavour for hold: [dict size $swapped]" \
       {*}[lmap { name masters } $swapped { list "swapped $name [join $masters { -> }]" }]
+  }
+  set skewed [skew_for_setup]
+  if { [dict size $skewed] > 0 } {
+    note "registers clocked later by a buffer at their clock pin for setup: [dict size $skewed]" \
+      {*}[lmap { name slacks } $skewed { format "skewed %s: setup %.1f -> %.1f ps" $name {*}$slacks }]
   }
   set figures [corner_figures $corners]
   if { [least $figures setup] < $setup_target } {
