@@ -102,8 +102,8 @@ The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the
 `make ci` is the test command.
 It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement, `signoff run --early` on the placed database, flow/check_placed.tcl, the pins of the placed database against flow/pins.csv, the model's tests (`python3 -m pytest -q model`), and the lockstep bench of release 1.1's RTL against rtl/ (`make lockstep`), then once with a planted one-cycle difference, which must fail (`make lockstep-plant`).
 `make` builds the final database and gathers the hand-off views (GDS, LEF, Liberty and SPEF per corner, the netlist, and the SDC of each mode, as written and resolved at each corner) in build/flow/handoff/, reads each once with the tool that the top uses on it, and records what was read in build/flow/handoff/read_views.txt. Each stage is redone only when the content of its inputs changes.
-`make signoff` rebuilds everything from a clean checkout, runs the whole sign-off and the own checks (scan shift, four-state outputs, latency, idle power ratio and the power aims, clock-tree slew, SLVT share, placement targets and spares, pins and banks against flow/pins.csv, the lockstep bench), writes the reports of the estimates against the extraction (`make correlation`) and of the hold buffers by cause (`make hold-buffers`), and fails if any of them does.
-The post-route ECO stage (flow/eco.tcl) runs on every build: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, which leave the wires alone, then by buffers and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
+`make signoff` rebuilds everything from a clean checkout, runs the whole sign-off and the own checks (scan shift, four-state outputs, latency, idle power ratio and the power aims, clock-tree slew, SLVT share, placement targets and spares, pins and banks against flow/pins.csv, the lockstep bench), writes the reports of the estimates against the extraction (`make correlation`), of the hold buffers by cause (`make hold-buffers`) and of the input port registers' clock offsets and slacks (`make port-groups`, reports/port_groups.txt), draws the routed block with the spare cells marked (reports/final_spares.png), and fails if any of them does.
+The post-route ECO stage (flow/eco.tcl) runs on every build: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, which leave the wires alone, then by useful skew (a buffer in front of the clock pin of a register that misses setup, where the paths that it launches and the hold at its inputs have room, and which is no reference of the port budgets), by buffers and sizes, and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
 `make drc-draws` runs further seeded draws of sign-off's DRC and counts the share of the die's windows that the draws judged (flow/drc_windows.py).
 A function or metal-only change goes through the same stage, with its edits listed in ECO_EDITS.
 In the release run, on eight threads from an empty build folder, synthesis to detailed route took 77 min (detailed route 46 min), the ECO stage 59 min (its route of the whole block 51 min), and the final stage, views and their reading, reports and the sign-off command 61 min (the sign-off command 25 min); the own checks then took 19 min.
