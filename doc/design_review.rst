@@ -102,12 +102,12 @@ The re-spin of release 2.0 was reviewed in the same way, against the requirement
      - The worst SS setup paths run from ld_valid into u_loader/count[2] (+24.6 ps) and u_seq/round[1] (+29.5 ps), and the loader's data registers sit behind a gate whose enable comes from ld_valid, so moving that gate's clock earlier with its registers takes each picosecond off those checks; a branch shortened by buffer stages is about 1.7 times as early at SS as at FF.
      - serious
      - Only registers whose D comes straight from a port go early; the ld_valid and chal_valid cones and the enables of the gates in front of them keep at least +24.6 ps at SS; each group's offset is bounded at SS by sign-off's window and its setup slack.
-     - open: the trial branch (runs/release_2_0.rst, runs/early_clock_trial.diff) held the gates' clock pins and landed both groups at the mean, with port-fed hold buffers at 2,222 against 2,492, and is not in the flow; after the fold's route the ld_valid cone held +9.9 ps at SS, under the +24.6 ps that the fix asks, before any clock change
+     - missed, and release 2.0 has no early registers: the trial branch (runs/release_2_0.rst, runs/early_clock_trial.diff) held the gates' clock pins and landed both groups at the mean, with port-fed hold buffers at 2,222 against 2,492, and is not in the flow; make port-groups (flow/port_groups.py) measures the groups after extraction in every make signoff, and in release 2.0's record run read ld_data at -35.7 to +22.8 ps from the mean at SS and -15.3 to +19.4 ps at FF and chal_data at +4.7 to +11.6 and +8.0 to +12.9 ps, all inside the window of 47.05 ps; port-fed hold buffers came to 1,813 against the aim of 255, and the ld_valid cone's gate enable held +3.4 ps at SS in sign-off, under the +24.6 ps that the fix asks
    * - D2
      - The scan stitch traces every scan flip-flop's clock and stops on a tied or open clock net, spares added after the tree fail the scan shift check and the placement check's 0 off a chain, and the scan swap ties every clock gate's SE to scan_en.
      - serious
      - A spare flip-flop is a scan flip-flop with D tied low, clocked from an ungated leaf and stitched into a chain; spare clock gates are left out.
-     - stage 5_spares before the stitch (flow/spares.tcl): check_placed 9 of 9 with 6,655 flip-flops and 0 off a chain, its spare check seen to fail on six planted faults, checks/scan_shift with chains of 942, 943 and 55, sign-off's equiv (6,640 registers) and gatesim passed at the tree stage with and without spares, and constrained in its early form; constrained on a routed block with spares waits for the full run
+     - stage 5_spares before the stitch (flow/spares.tcl): check_placed 9 of 9 with 6,655 flip-flops and 0 off a chain, its spare check seen to fail on six planted faults, checks/scan_shift with chains of 942, 943 and 55, sign-off's equiv (6,640 registers) and gatesim passed at the tree stage with and without spares, and constrained in its early form; on the routed block with spares in release 2.0's record run, constrained passed 19 of 19, equiv and gatesim passed, check_placed 9 of 9 and checks/scan_shift passed
    * - D3
      - The lock check is the first step of make ci and of every sign-off run, so with release 1.1's bench locked every landing fails until the fold, and releases 1.0 and 1.1 keep release 1.0's bench.
      - serious
@@ -117,7 +117,7 @@ The re-spin of release 2.0 was reviewed in the same way, against the requirement
      - Full load had to fall by 2.21 mW, of which the port hold buffers give at most about 0.96 mW, and a 235 ps slew limit would repair every net above about 205 ps, mostly in the datapath.
      - serious
      - The limit is 250 ps; the nets over the repair's target are counted on release 1.1's extraction and their repair priced with the spares and the early branch before the first full run; the specification states the priced aims.
-     - the count (39 nets over 220 ps, 13 over 250) and the price (136 buffers, 29 um2, 0.027 mW), release 1.1's power by unit and group with every recovery priced (runs/release_2_0.rst), the aims in the specification, the power check's bars seen to fail on release 1.1, and the fold's full run at 221.4 ps of worst slew; the aims on a routed block of release 2.0 wait for the full run
+     - the count (39 nets over 220 ps, 13 over 250) and the price (136 buffers, 29 um2, 0.027 mW), release 1.1's power by unit and group with every recovery priced (runs/release_2_0.rst), the aims in the specification, the power check's bars seen to fail on release 1.1, and the fold's full run at 221.4 ps of worst slew; in release 2.0's record run the worst slew was 228.1, 224.7 and 229.0 ps at SS, TT and FF, and without the spares idle power 0.938 mW (aim 1.5), full load 40.714 mW (aim 42.8) and cell area 9,716.3 um2 (aim 9,879.8)
 
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

@@ -5,7 +5,8 @@ surfbird-sce is delivered as one flat ASAP7 block, sce, of which the accelerator
 Each engine takes a shard of 2^n rows of four factor tables, runs n rounds over its own variables, and sends its partial round messages and finally its four folded values back to the top.
 n is set from 1 to 9 in the engine's ROUNDS register, and at its reset value of 9 a shard has 512 rows.
 The ports and registers are specified in surfbird-sce interface, and the design in surfbird-sce specification.
-These notes describe release 1.1, which adds the ROUNDS register to release 1.0 (commit b6da4d9).
+These notes describe release 2.0, a re-spin with release 1.1's function (the ROUNDS register added to release 1.0), the same outline, pins and banks, spare cells and a slew limit of 250 ps.
+Their figures come from release 2.0's record run (runs/release_2_0.rst, The record run); those of releases 1.0 and 1.1 are in the notes at their commits, b6da4d9 and 0f708d2.
 
 
 Clocks
@@ -23,7 +24,7 @@ No scan chain crosses between them, so their relative phase in shift does not ma
 Both clock pins are at the middle of the South edge.
 Inside the block, core_clk meets the two root clock gates right after its pin, and the rest of each tree is the block's own.
 
-The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check in the release run of release 1.0 (runs/release_1_0.rst, commit b6da4d9), whose figures equal those of the third full pass's last run:
+The mean arrival at the block's registers, from each clock pin, was measured by sign-off's clocks check in release 2.0's record run:
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +34,19 @@ The mean arrival at the block's registers, from each clock pin, was measured by 
      - TT
      - FF
    * - core_clk
-     - 497.8 ps
-     - 362.7 ps
-     - 286.6 ps
+     - 505.6 ps
+     - 364.6 ps
+     - 284.9 ps
    * - cfg_clk
-     - 497.5 ps
-     - 366.3 ps
-     - 288.7 ps
+     - 507.5 ps
+     - 373.3 ps
+     - 293.8 ps
+
+No register of release 2.0 is clocked early: the input port registers sit on the clock tree's balance, as in release 1.1, and the port budgets count from the mean as before.
+The input port registers of core_clk lie within 47.05 ps of the mean at every corner (39.7 ps at SS, 22.5 ps at TT, 19.4 ps at FF).
+The earliest are the control registers on the ungated branch of core_clk, up to 39.7 ps before the mean at SS (u_seq/evaluate_step[3]).
+The post-route ECO stage put one BUFx4_ASAP7_75t_L in front of the clock pins of u_seq/phase[0], u_seq/phase[1] and u_seq/challenge_ready for setup; challenge_ready drives chal_ready, whose clock-to-output is therefore about 24 ps later at SS than without the buffer, with the register's clock still before the mean (478.1 ps at SS).
+The Liberty views and the resolved SDC hold these arrivals, so the top sees them without further figures.
 
 The top balances its own trees to these figures, or to those of the Liberty view that the same run wrote.
 The crossings between the two clocks tolerate this much skew between the two clock pins, from the extracted timing of the final layout (flow/final.tcl), beyond the block's own clock uncertainty of 28 ps for setup and 8 ps for hold:
@@ -51,17 +58,18 @@ The crossings between the two clocks tolerate this much skew between the two clo
      - cfg_clk later than core_clk
      - cfg_clk earlier than core_clk
    * - SS
-     - 18.8 ps
-     - 154.6 ps
+     - 24.8 ps
+     - 120.8 ps
    * - TT
-     - 12.8 ps
-     - 100.1 ps
+     - 10.0 ps
+     - 80.4 ps
    * - FF
-     - 9.0 ps
-     - 62.6 ps
+     - 6.5 ps
+     - 54.4 ps
 
 A later cfg_clk eats the hold of the crossings from core_clk and the setup of those from cfg_clk, and an earlier one the reverse.
-Hold inside the block has 4.8 ps to spare at FF and 6.1 ps at SS after the ECO stage (release run, runs/release_1_0.rst), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
+Against release 1.1 (18.8, 12.8 and 9.0 ps later; 154.6, 100.1 and 62.6 ps earlier) the tolerance for a later cfg_clk is smaller at TT and FF and that for an earlier one at every corner.
+Hold inside the block has 4.4 ps to spare at FF and 8.0 ps at SS in sign-off (record run), so the top should time the block flat, from its netlist and SPEF, rather than rely on the abstract alone.
 
 
 Resets
@@ -258,7 +266,7 @@ Both clock inputs keep running, and the top need not stop them.
 The target for idle standard-cell power is at most 15% of the full-load figure, both measured at TT with the testbench's activity.
 Full load is round 1's evaluation and fold passes of the nine-round workload.
 
-The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power in the release run of release 1.0, commit b6da4d9), is:
+The idle and full-load power at TT on the testbench's workload, from the routed netlist with its SPEF (checks/power in release 2.0's record run, spares included), is:
 
 .. list-table::
    :header-rows: 1
@@ -268,21 +276,23 @@ The idle and full-load power at TT on the testbench's workload, from the routed 
      - banks
      - total
    * - full load
-     - 43.692 mW
-     - 24.051 mW
-     - 67.744 mW
+     - 40.747 mW
+     - 24.087 mW
+     - 64.835 mW
    * - idle
-     - 2.134 mW
+     - 0.972 mW
      - 1.031 mW
-     - 3.165 mW
+     - 2.003 mW
+
+Without the spares the standard cells draw 40.714 mW at full load and 0.938 mW in idle, against release 1.1's 43.713 and 2.146 mW.
 
 The bank figures rest on the banks' typical-only view, which charges every clock edge and each input toggle and nothing per read or write, so they are estimates.
 The read data of the banks takes its activity from the workload's simulation of the plain-write bank model.
 
 Static IR drop inside the block is at most 2% per rail, with each of the eight banks counted at 3 mW.
-Sign-off's ir check, with ideal supplies on the block's M9 pin shapes, measured 0.90% on VDD (6.27 mV) and 0.40% on VSS (2.78 mV) on the same run.
+Sign-off's ir check, with ideal supplies on the block's M9 pin shapes, measured 0.97% on VDD (6.76 mV) and 0.42% on VSS (2.97 mV) on the same run.
 That is the block's own share from its M9 grid to the cells.
-The drop of the top's grid up to the block adds to it, so of a 2% budget per rail the top's grid may take at most 1.10% on VDD and 1.60% on VSS at the block's pins.
+The drop of the top's grid up to the block adds to it, so of a 2% budget per rail the top's grid may take at most 1.03% on VDD and 1.58% on VSS at the block's pins.
 
 Simulations of the block at the top must use the plain-write model of fakeram_256x128 (tb/fakeram_256x128.v).
 The kit's model ORs each write into the old word and gives wrong results after the first fold.
@@ -324,9 +334,8 @@ Test
 
 Every flip-flop is a scan flip-flop, and the block has eight chains.
 Chains 0 to 6 are on core_clk and chain 7 is on cfg_clk, on scan_in[7:0] and scan_out[7:0].
-In release 1.0 chains 0 to 6 hold 939 flip-flops each and chain 7 holds its 47 flip-flops.
-The flip-flops that release 1.1 adds go onto chains of their own clock, so chain 7 stays on cfg_clk alone.
-In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock, so a load of a chain of 939 flip-flops, the longest in release 1.0, takes 939 cycles (9.39 us).
+In release 2.0 chain 0 holds 942 flip-flops, chains 1 to 6 hold 943 each and chain 7 holds 55, 6,655 in all with the 27 spare flip-flops (23 on core_clk chains, 4 on chain 7); release 1.0's chains held 939 and 47.
+In shift, scan_en is 1, both clocks run at 100 MHz, and every clock gate passes its clock, so a load of the longest chain takes 943 cycles (9.43 us).
 In func, scan_en must be held at 0.
 The chains are stitched after placement and stitched again after the clock tree, leaf by leaf, so that neighbours on a chain share their clock buffer or gate.
 Their order is that of the final netlist, and checks/scan_shift shifts a pattern through every chain of the routed netlist.
@@ -385,7 +394,7 @@ In the shift mode, OpenSTA passes no clock edge through a clock gate whose test 
 
 The Liberty is written from the func constraints without the driving cell on the clock ports, so the shift mode has no timing view and scan_en has no arc.
 It holds the ports' arcs only, so the top's timing with it leaves out the paths inside the block; flat timing reads the netlist and the SPEF instead.
-In the views of release 1.0, setup and hold arcs stand at 411 and 409 inputs (the two resets have setup only) and clock-to-output arcs at 184 outputs; the 42 ports without an arc are those that flat timing leaves untimed in func (scan_en, the AXI address, data and strobe bits that the registers ignore, and the AXI response outputs, which are constant).
+In the views of release 2.0's record run, setup and hold arcs stand at 413 and 411 inputs (the two resets have setup only) and clock-to-output arcs at 184 outputs; the 40 ports without an arc are those that flat timing leaves untimed in func (scan_en, the AXI address, data and strobe bits that the registers ignore, and the AXI response outputs, which are constant). Release 1.0's views had arcs at 411 and 409 inputs and 42 ports without one, since the ROUNDS register reads two more AXI write-data bits.
 It lists VDD and VSS as plain input pins.
 Inside the block the banks are timed from their typical-only view at every corner, so timing figures that rest on the banks, and the bank power, are estimates.
 

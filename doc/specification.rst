@@ -765,7 +765,7 @@ The recoveries were priced on release 1.1's routed database and extraction, with
      - -0.57 to -1.06
      - -0.57 to -1.06
      - +44
-   * - input port registers clocked early, so that their hold needs fewer delay cells
+   * - input port registers clocked early, so that their hold needs fewer delay cells (not made)
      - -0.49
      - -0.49
      - -90
@@ -780,6 +780,22 @@ The recoveries were priced on release 1.1's routed database and extraction, with
 
 The aims follow with margin for the route: idle at most 1.5 mW, full load at most 42.8 mW (2% below release 1.1) and cell area at most release 1.1's, each without the spares, which are counted apart.
 The power check (checks/power) bars the two power aims, and the sign-off configuration bounds the cell area with the spares' 86.9 um2 added.
+
+.. list-table:: Release 2.0's aims against its record run (runs/release_2_0.rst, The record run)
+   :header-rows: 1
+
+   * - aim
+     - measured
+   * - idle standard-cell power at most 1.5 mW, spares left out
+     - 0.938 mW, met
+   * - full-load standard-cell power at most 42.8 mW, spares left out
+     - 40.714 mW, met
+   * - standard-cell area at most 9,879.8 um2, spares left out
+     - 9,716.3 um2, met
+   * - slew at most 250 ps
+     - 228.1 ps at SS, 229.0 ps at FF, met
+   * - port-fed hold buffers at most 255 (a tenth of release 1.0's 2,550)
+     - 1,813, missed: no input port register is clocked early
 
 The slew limit of 250 ps is about a quarter of core_clk's period, inside the 320 ps edge of the Liberty tables.
 Both modes' SDC set it on the whole design, which OpenSTA holds on the clock trees as well, so checks/clock_slew reads every pin of both trees on the final layout.

@@ -187,3 +187,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - -
      - 9,714 cells without the spares, 87 spares
      - release_2_0.rst
+   * - release 2.0: the record run, make signoff with --record in the same build, from the ECO stage with 26ff445's useful skew
+     - afbb338's stages, 26ff445's ECO stage
+     - the ECO stage, GDS, views, sign-off, own checks
+     - +3.4 (FF +179.5)
+     - 0
+     - +8.0 (TT +7.1, FF +4.4)
+     - 0
+     - 0 (97 of 484 windows), router rules 0; SIGNOFF PASS, figures recorded in runs/signoff.csv (df87bf8)
+     - 9,716 cells without the spares, 87 spares, 11,236 banks
+     - release_2_0.rst
