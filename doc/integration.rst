@@ -6,7 +6,7 @@ Each engine takes a shard of 2^n rows of four factor tables, runs n rounds over 
 n is set from 1 to 9 in the engine's ROUNDS register, and at its reset value of 9 a shard has 512 rows.
 The ports and registers are specified in surfbird-sce interface, and the design in surfbird-sce specification.
 These notes describe release 2.0, a re-spin with release 1.1's function (the ROUNDS register added to release 1.0), the same outline, pins and banks, spare cells and a slew limit of 250 ps.
-Their figures come from release 2.0's record run (runs/release_2_0.rst, The record run); those of releases 1.0 and 1.1 are in the notes at their commits, b6da4d9 and 0f708d2.
+Release 2.0 is commit df87bf8. Its figures come from its record run, which its release run gave again figure for figure (runs/release_2_0.rst); those of releases 1.0 and 1.1 are in the notes at their commits, b6da4d9 and 0f708d2.
 
 
 Clocks

@@ -12,11 +12,10 @@ Release 1.0's routed block is doc/images/sce_routed.png (runs/release_1_0.rst, c
 
 ## Status
 
-Release 1.1 is commit 0f708d2, and it is the release until release 2.0's release run passes; release 1.0 is commit b6da4d9.
+Release 2.0 is commit df87bf8, and it is the release; release 1.1 is commit 0f708d2 and release 1.0 commit b6da4d9.
 Release 2.0 is a re-spin with release 1.1's function, the same outline, pins and banks, 711 spare cells and 147 ties, a slew limit of 250 ps and power recovered.
-Its layout is signed off in the record run: `make signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS (sce: 28 passed; frozen, antenna, rebuilt, levels, faults and record with nothing to judge), with every own check passing and make exiting 0, and its figures are runs/signoff.csv, committed in df87bf8.
-That run was made in stages in one build, on afbb338's stages through detailed route with the ECO stage of 26ff445, whose files equal those of df87bf8 (runs/release_2_0.rst, The record run).
-The release run, `make signoff` in one call on a clean checkout of df87bf8 with an empty build folder and then `signoff run signoff/sce.toml --release` on its build, has not ended.
+Its release run, `make signoff` in one call on a clean checkout of df87bf8 with an empty build folder, ended in SIGNOFF PASS (sce: 29 passed, record among them; frozen, antenna, rebuilt, levels and faults with nothing to judge), with every own check passing and make exiting 0 after 11,691 s, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS with nothing open (runs/release_2_0.rst, The release run).
+Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on afbb338's stages with the ECO stage of 26ff445, whose files equal df87bf8's, and runs/signoff.csv holds them; the release run gave every sign-off figure again but a simulation's run time, and a GDS that KLayout's strmcmp finds equal.
 Every figure in this section is that record run's unless it names another.
 
 | target | limit | measured | run |
@@ -29,7 +28,7 @@ Every figure in this section is that record run's unless it names another.
 | setup, routed, func | no violation at SS, TT, FF | +3.4, +119.2, +179.5 ps, TNS 0 | record run |
 | setup, routed, shift | no violation | +870.9, +892.1, +903.7 ps | record run |
 | hold, routed, func and shift | no violation at SS, TT, FF | +8.0, +7.1, +4.4 ps, TNS 0 | record run |
-| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw | record run |
+| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw, and on 278 of 484 (57.4%) over it and 10 seeded draws of the same layout | record run |
 | LVS | clean | pass (metal traced to every pin, banks as black boxes) | record run |
 | signal slew | at most 250 ps | 228.1, 224.7, 229.0 ps at SS, TT, FF | record run, sign-off electrical |
 | clock slew | at most 250 ps; clock pins at most 60 ps at TT | 75.9 ps at SS on 8,669 tree pins (checks/clock_slew); 42.5 ps at the clock pins at TT | record run |
@@ -47,14 +46,13 @@ Every figure in this section is that record run's unless it names another.
 
 runs/release_2_0.rst compares release 1.1 with release 2.0 figure by figure and says why each worse figure got worse: func setup at SS (+24.6 to +3.4 ps) from the ld_valid path into the loader gate's enable, port skew at SS (32.8 to 39.7 ps) and shift setup from the control registers' ungated branch, which sits about 30 ps before the mean at SS, and the clock-pin slew (31.7 to 42.5 ps) from the datapath leaves sized down to BUFx4, which saved 2 mW of clock power.
 
-Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, now for release 2.0), the own checks, sign-off, releases 1.0 and 1.1, release 1.1's fold into the RTL, bench and model, and release 2.0's pins from release 1.0's table, slew limit, spare cells (doc/spares.rst), power aims and record run.
+Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, now for release 2.0), the own checks, sign-off, releases 1.0, 1.1 and 2.0, release 1.1's fold into the RTL, bench and model, and release 2.0's pins from release 1.0's table, slew limit, spare cells (doc/spares.rst), power aims, record run and release run.
 
-Open for release 2.0:
-the release run of df87bf8;
+Open in release 2.0, none of which fails a check:
 the aim of at most 255 port-fed hold buffers, missed at 1,813, since no input port register is clocked early: with the budgets' minimum input delay of 0 at the mean, the derate alone takes more hold than the window lets the clock give back, and the trials are in runs/release_2_0.rst;
 the ld_valid cone's gate enable (u_loader/_1132_/ENA) holds +3.4 ps at SS, under release 1.1's +24.6 ps that fault D1 of the design review asks to keep, and the ECO stage's useful skew takes only registers;
 the ungated core_clk tree's thirteen BUFx12 latency stages are not sized down (about 0.26 mW);
-sign-off's DRC judged 97 of the 484 windows of release 2.0's layout, and no further seeded draw was run on it;
+the DRC deck judges a sample of windows in each draw, and sign-off's draw and 10 seeded draws together judged 278 of the 484 windows (57.4%), the last draws adding 7 to 9 new windows each;
 hold is thin on a few paths (+4.4 ps at FF into a bank's write data, +7.1 ps at TT on a scan input);
 the IR drop's rise from 0.90% to 0.97% is not traced;
 the lockstep bench starts both releases from one power-up state and leaves scan undriven.
@@ -71,7 +69,7 @@ Release 1.1's open items, none of which fails a check, are listed in runs/releas
 
 The flow's own shift timing leaves the registers behind the root clock gates untimed (OpenSTA passes no edge through a clock gate whose test enable is 1), where sign-off times them.
 The stages before routing read the constraints before they estimate parasitics, so their port budgets rest on clock arrivals measured without wires.
-A change that the ECO stage cannot make by flavour swaps alone routes the whole block again from its guides (2,867 s in the record run), since routes that kept the untouched wires stopped on DRT-1231.
+A change that the ECO stage cannot make by flavour swaps alone routes the whole block again from its guides (2,617 s in the release run), since routes that kept the untouched wires stopped on DRT-1231.
 Timing and power at the banks rest on their typical-only view, which sign-off derates and notes as an estimate.
 The SDC's slew limit of 250 ps holds the clock tree as well, so checks/clock_slew reads the slew at every pin of both trees in each mode at SS, TT and FF on the final layout, and `make signoff` fails where one is over; sign-off's clocks check holds the clock pins to 60 ps at TT.
 The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the older one in /usr/bin; they were run only with the Verilator 5.046 on PATH, not with the older one in /usr/bin.
@@ -85,7 +83,7 @@ It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`
 The post-route ECO stage (flow/eco.tcl) runs on every build: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, which leave the wires alone, then by useful skew (a buffer in front of the clock pin of a register that misses setup, where the paths that it launches and the hold at its inputs have room, and which is no reference of the port budgets), by buffers and sizes, and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
 `make drc-draws` runs further seeded draws of sign-off's DRC and counts the share of the die's windows that the draws judged (flow/drc_windows.py).
 A function or metal-only change goes through the same stage, with its edits listed in ECO_EDITS.
-In release 1.0's release run, on eight threads from an empty build folder, synthesis to detailed route took 77 min (detailed route 46 min), the ECO stage 59 min (its route of the whole block 51 min), and the final stage, views and their reading, reports and the sign-off command 61 min (the sign-off command 25 min); the own checks then took 19 min.
+In release 2.0's release run, on eight threads from an empty build folder, synthesis to detailed route took 68 min (detailed route 46 min, 30.0 GB), the ECO stage 55 min (its route of the whole block 44 min, 30.0 GB), and the final stage, views and their reading, reports and the sign-off command 47 min (the sign-off command 22 min); the own checks then took 24 min, 195 min in all. A detailed route needs 30 GB, so two routes, or a route beside a sign-off, do not fit a machine of 47 GB.
 
 The functional ECO flow of release 1.1 (eco/eco.mk) stays for the next change: `make eco-signoff ECO_PATCH=P ECO_CONFIG=C` applies the patch P to a copy of the sources in build/eco/src, synthesizes it, proves the patch of the routed netlist against it register by register, places the new cells on the routed and repaired database before fill (ECO_START, results/11_eco.odb by default), routes the changed nets with every other wire held, runs the base's own stage 11, final stage and views in build/eco/flow, and signs that off with the configuration C, whose [frozen] table eco/frozen.py writes from the patch.
 It stops when the ECO's build fails, so that no sign-off judges an older database, and `ECO_ROUTE_RESUME=N` starts a route that stopped at its pass limit again at pass N.
