@@ -204,6 +204,6 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0
      - +8.0 (TT +7.1, FF +4.4)
      - 0
-     - 0 (97 of 484 windows; 278 of 484 with 10 seeded draws of the same layout), router rules 0; SIGNOFF PASS, record passed; --release SIGNOFF PASS; every figure the record run's, GDS equal by strmcmp
+     - 0 (97 of 484 windows; 303 of 484 with 16 seeded draws of the same layout), router rules 0; SIGNOFF PASS, record passed; --release SIGNOFF PASS; every figure the record run's, GDS equal by strmcmp
      - 9,716 cells without the spares, 87 spares, 11,236 banks
      - release_2_0.rst

@@ -28,7 +28,7 @@ Every figure in this section is that record run's unless it names another.
 | setup, routed, func | no violation at SS, TT, FF | +3.4, +119.2, +179.5 ps, TNS 0 | record run |
 | setup, routed, shift | no violation | +870.9, +892.1, +903.7 ps | record run |
 | hold, routed, func and shift | no violation at SS, TT, FF | +8.0, +7.1, +4.4 ps, TNS 0 | record run |
-| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw, and on 278 of 484 (57.4%) over it and 10 seeded draws of the same layout | record run |
+| router and DRC | none | 0 router; 0 DRC on 97 of 484 windows in sign-off's draw, and on 303 of 484 (62.6%) over it and 16 seeded draws of the same layout | record run |
 | LVS | clean | pass (metal traced to every pin, banks as black boxes) | record run |
 | signal slew | at most 250 ps | 228.1, 224.7, 229.0 ps at SS, TT, FF | record run, sign-off electrical |
 | clock slew | at most 250 ps; clock pins at most 60 ps at TT | 75.9 ps at SS on 8,669 tree pins (checks/clock_slew); 42.5 ps at the clock pins at TT | record run |
@@ -52,7 +52,7 @@ Open in release 2.0, none of which fails a check:
 the aim of at most 255 port-fed hold buffers, missed at 1,813, since no input port register is clocked early: with the budgets' minimum input delay of 0 at the mean, the derate alone takes more hold than the window lets the clock give back, and the trials are in runs/release_2_0.rst;
 the ld_valid cone's gate enable (u_loader/_1132_/ENA) holds +3.4 ps at SS, under release 1.1's +24.6 ps that fault D1 of the design review asks to keep, and the ECO stage's useful skew takes only registers;
 the ungated core_clk tree's thirteen BUFx12 latency stages are not sized down (about 0.26 mW);
-the DRC deck judges a sample of windows in each draw, and sign-off's draw and 10 seeded draws together judged 278 of the 484 windows (57.4%), the last draws adding 7 to 9 new windows each;
+the DRC deck judges a sample of windows in each draw, and sign-off's draw and 16 seeded draws together judged 303 of the 484 windows (62.6%), the last six adding 1 to 9 new windows each, and the windows never drawn lie mostly in the corners, where the banks stand, and near the edges;
 hold is thin on a few paths (+4.4 ps at FF into a bank's write data, +7.1 ps at TT on a scan input);
 the IR drop's rise from 0.90% to 0.97% is not traced;
 the lockstep bench starts both releases from one power-up state and leaves scan undriven.
