@@ -15,7 +15,7 @@ Release 1.0's routed block is doc/images/sce_routed.png (runs/release_1_0.rst, c
 Release 2.0 is commit df87bf8, and it is the release; release 1.1 is commit 0f708d2 and release 1.0 commit b6da4d9.
 Release 2.0 is a re-spin with release 1.1's function, the same outline, pins and banks, 711 spare cells and 147 ties, a slew limit of 250 ps and power recovered.
 Its release run, `make signoff` in one call on a clean checkout of df87bf8 with an empty build folder, ended in SIGNOFF PASS (sce: 29 passed, record among them; frozen, antenna, rebuilt, levels and faults with nothing to judge), with every own check passing and make exiting 0 after 11,691 s, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS with nothing open (runs/release_2_0.rst, The release run).
-Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on afbb338's stages with the ECO stage of 26ff445, whose files equal df87bf8's, and runs/signoff.csv holds them; the release run gave every sign-off figure again but a simulation's run time, and a GDS that KLayout's strmcmp finds equal.
+Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on afbb338's stages with the ECO stage of 26ff445, whose flow differs from df87bf8's only in the tree stage's list of stamped files (flow/scan.tcl, added in 59d23e4), and runs/signoff.csv holds them; the release run gave every sign-off figure again but a simulation's run time, and a GDS that KLayout's strmcmp finds equal.
 Every figure in this section is that record run's unless it names another.
 
 | target | limit | measured | run |
