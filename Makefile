@@ -19,7 +19,7 @@ SIGNOFF = signoff run signoff/sce.toml -j $(NUM_CORES)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
-.PHONY: all synth floorplan pdn scan_swap gpl spares scan_stitch place image check-placed ci signoff drc-draws lockstep lockstep-plant clean FORCE
+.PHONY: all synth floorplan pdn scan_swap gpl spares scan_stitch place image check-placed ci signoff base-signoff drc-draws lockstep lockstep-plant clean FORCE
 all: handoff
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -161,7 +161,7 @@ PLACED = $(RESULTS)/7_place.odb
 
 check-placed: $(PLACED)
 	env $(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
-	  RESULTS=$(RESULTS) REPORTS=$(REPORTS) PLACED=$(PLACED) \
+	  RESULTS=$(RESULTS) REPORTS=$(REPORTS) PLACED=$(PLACED) SPARES_USED=$(SPARES_USED) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_placed.tcl 2>&1 | tee $(LOGS)/check_placed.log
 
 ci:
@@ -171,15 +171,22 @@ ci:
 	$(MAKE) check-placed
 	python3 flow/compare_pins.py flow/pins.csv $(PLACED)
 	python3 -m pytest -q model
-	$(MAKE) lockstep lockstep-plant
+	$(MAKE) eco-ci
+	$(MAKE) lockstep lockstep-plant eco-lockstep eco-lockstep-plant
 
-# every result from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv.
+# Release 2.1: release 2.0's layout built from a clean checkout and shown equal to its digest, the change made
+# on it in metal, and the changed block's sign-off and own checks (eco/eco.mk). SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL = $(RESULTS)/final.odb
 
 signoff:
+	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# Release 2.0's own sign-off on the base build, as its commit (df87bf8) runs it under make signoff: every
+# result to GDS and the hand-off views, then the sign-off command and the own checks. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+base-signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) handoff correlation hold-buffers port-groups || status=1; \
@@ -222,7 +229,7 @@ lockstep-plant:
 	$(LOCKSTEP) --plant-test build/lockstep
 
 clean:
-	rm -rf $(BUILD) build/signoff build/lockstep
+	rm -rf $(BUILD) build/signoff build/lockstep build/eco build/lockstep_eco
 
 include flow/backend.mk
 include flow/eco.mk

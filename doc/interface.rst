@@ -12,9 +12,13 @@ n is the value of the ROUNDS register (1 to 9) that the core takes with the star
 
 The arithmetic, the schedule and the reasons behind this interface are in surfbird-sce specification.
 
-This document describes release 1.1.
+This document describes release 2.0, whose function is release 1.1's, and the change of release 2.1.
 Release 1.0 (commit b6da4d9) has no ROUNDS register, reads 0 at offset 0x18 and always runs n = 9, and its ID reads 0x5CE00100.
 At n = 9 the three streams and irq of release 1.1 behave exactly as those of release 1.0, cycle by cycle, and only reads of ID and of offset 0x18 differ.
+
+Release 2.1 adds a third interrupt event, START, in bit 2 of IRQ_STATUS and IRQ_ENABLE, and its ID reads 0x5CE00102.
+It is made in the metal layers of release 2.0's layout, on its spare cells.
+With IRQ_ENABLE.START at 0, release 2.1 behaves as release 2.0 on every port in every cycle, except for the read data of ID and bit 2 of the read data of IRQ_STATUS and IRQ_ENABLE.
 
 
 Ports
@@ -453,7 +457,7 @@ Writes to read-only registers are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x5CE00101
+     - 0x5CE00101 (0x5CE00102 in release 2.1)
    * - 0x04
      - CTRL
      - RW
@@ -505,10 +509,10 @@ The other STATUS fields and CYCLES show core state and take their reset values f
      - MINOR
      - RO
      - 0x01
-     - minor revision
+     - minor revision, 0x02 in release 2.1
 
-ID reads 0x5CE00101 in release 1.1 and 0x5CE00100 in release 1.0.
-Software can therefore tell from MINOR whether the block has the ROUNDS register.
+ID reads 0x5CE00102 in release 2.1, 0x5CE00101 in releases 1.1 and 2.0, and 0x5CE00100 in release 1.0.
+Software can therefore tell from MINOR whether the block has the ROUNDS register (MINOR 0x01 or later) and the START interrupt (MINOR 0x02 or later).
 
 .. list-table:: CTRL (0x04)
    :header-rows: 1
@@ -594,11 +598,16 @@ Short phases (evaluate and fold of the last rounds, result without back-pressure
      - RW1C
      - 0
      - set when the fourth result beat of a round has been accepted and the core waits for its challenge
-   * - 31:2
+   * - 2
+     - START
+     - RW1C
+     - 0
+     - release 2.1 only, set when the core takes a pending start request
+   * - 31:3
      -
      - RO
      - 0
-     - read as 0
+     - read as 0, and bit 2 too before release 2.1
 
 Writing 1 to a bit clears it, and writing 0 leaves it.
 A bit that is already set stays set when its event comes again, and the events are not counted.
@@ -622,13 +631,23 @@ An event is shown in IRQ_STATUS within three cfg_clk cycles of its acceptance on
      - RW
      - 0
      - enables IRQ_STATUS.ROUND onto irq
-   * - 31:2
+   * - 2
+     - START
+     - RW
+     - 0
+     - release 2.1 only, enables IRQ_STATUS.START onto irq
+   * - 31:3
      -
      - RO
      - 0
-     - read as 0
+     - read as 0, and bit 2 too before release 2.1
 
 irq is a register that is 1 when a bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE, so it follows a change of either register one cfg_clk cycle later.
+
+IRQ_STATUS.START is set at the cfg_clk edge at which the register side sees the core's acknowledge while a start request is pending, which is the edge at which STATUS.START_PENDING and CTRL.START fall.
+The core has then taken ROUNDS for that shard, so firmware that runs shards back to back can write ROUNDS and CTRL.START for the next shard from the START interrupt.
+A start request that a cfg reset cancels sets no START event, and a start that is taken twice around a core reset (see Resets) sets START on the take that the register side sees.
+Like the other bits, a set and a clear on one edge leave START set, and both new bits are cleared by a cfg reset and kept through a core reset.
 
 .. list-table:: CYCLES (0x14)
    :header-rows: 1
@@ -734,7 +753,7 @@ The ports of the other domain see no change during a reset of one domain.
    * - access
      - outcome
    * - read ID
-     - 0x5CE00101 (0x5CE00100 in release 1.0)
+     - 0x5CE00101 (0x5CE00100 in release 1.0, 0x5CE00102 in release 2.1)
    * - write 1 to CTRL.START
      - the request is held, CTRL.START and STATUS.START_PENDING read 1, and the core takes the request once out of reset, with ld_ready high within 8 core_clk cycles of its first edge out of reset
    * - read STATUS

@@ -1,13 +1,13 @@
-"""Windows of sign-off's DRC grid that the ECO changed, and how many of them the given DRC draws judged.
+"""Windows of sign-off's DRC grid that the change touched, and how many of them the given DRC draws judged.
 
 Usage: drc_touched.py RESULTS DRAW_FOLDER [DRAW_FOLDER ...]
-RESULTS is the ECO's results folder. A window counts as changed when a wire that the ECO's route drew
-(12_routed_route/all_routed.wires, every net that the route opened: its points and extended points, in
-database units, joined in order within each path) or a cell that the
-patch added (in 12_patched_locations.json and not in start_locations.json, by its origin) lies in it; the
-repair's cells are reached through their nets' wires. Each draw folder is a drc folder of `signoff run`,
-whose window layouts are placed on the grid by flow/drc_windows.py. The script stops on a folder, file or
-wires line that it cannot read, and on wires that lie outside the die.
+RESULTS is the change's results folder. A window counts as touched when a wire of a net that the route
+opened lies in it, as the route drew it (12_routed_route/all_routed.wires) or as the base had it
+(12_routed_route/before.wires), by its points and extended points in database units, joined in order within
+each path, or when a spare that the change uses (12_used_spares.txt, placed by start_locations.json) lies in
+it. Each draw folder is a drc folder of `signoff run`, whose window layouts are placed on the grid by
+flow/drc_windows.py. The script stops on a folder, file or wires line that it cannot read, and on wires that
+lie outside the die.
 """
 
 import glob
@@ -44,33 +44,48 @@ def changed_windows(results, side, pitch):
             raise SystemExit(f"{what}: ({x:.3f}, {y:.3f}) lies outside the die")
         windows.setdefault((column, row), set()).add(what)
 
-    path = os.path.join(results, "12_routed_route", "all_routed.wires")
-    nets = 0
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            # a Tcl list of two: the net's name (braced when it holds brackets) and its decoded wire
-            match = re.match(r"(?:\{([^{}]*)\}|([^\s{}]+)) \{(.*)\}\s*$", line)
-            if not match:
-                raise SystemExit(f"{path}:{number}: not a net and its wires")
-            net = match.group(1) if match.group(1) is not None else match.group(2)
-            body = match.group(3)
-            nets += 1
-            for segment in body.split("{P ")[1:]:
-                points = [(int(x) / DBU_PER_UM, int(y) / DBU_PER_UM) for x, y in re.findall(r"\{[pe] (-?\d+) (-?\d+)", segment)]
-                if not points:
-                    raise SystemExit(f"{path}:{number}: a path of {net} without points")
-                for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
-                    # a path runs along one axis: step through every window between its ends
-                    for column in range(int(min(x0, x1) // pitch), int(max(x0, x1) // pitch) + 1):
-                        for row in range(int(min(y0, y1) // pitch), int(max(y0, y1) // pitch) + 1):
-                            mark(column * pitch + pitch / 2 if x0 != x1 else x0, row * pitch + pitch / 2 if y0 != y1 else y0, net)
+    def read_wires(path, wanted):
+        found = {}
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                # a Tcl list of two: the net's name (braced when it holds brackets) and its decoded wire
+                match = re.match(r"(?:\{([^{}]*)\}|([^\s{}]+)) \{(.*)\}\s*$", line)
+                if not match:
+                    if line.strip() and re.match(r"(?:\{[^{}]*\}|[^\s{}]+) \{\}\s*$", line):
+                        continue
+                    raise SystemExit(f"{path}:{number}: not a net and its wires")
+                net = match.group(1) if match.group(1) is not None else match.group(2)
+                if wanted is None or net in wanted:
+                    found[net] = match.group(3)
+        return found
+
+    def mark_wire(net, body, path):
+        for segment in body.split("{P ")[1:]:
+            points = [(int(x) / DBU_PER_UM, int(y) / DBU_PER_UM) for x, y in re.findall(r"\{[pe] (-?\d+) (-?\d+)", segment)]
+            if not points:
+                raise SystemExit(f"{path}: a path of {net} without points")
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                # a path runs along one axis: step through every window between its ends
+                for column in range(int(min(x0, x1) // pitch), int(max(x0, x1) // pitch) + 1):
+                    for row in range(int(min(y0, y1) // pitch), int(max(y0, y1) // pitch) + 1):
+                        mark(column * pitch + pitch / 2 if x0 != x1 else x0, row * pitch + pitch / 2 if y0 != y1 else y0, net)
+
+    route = os.path.join(results, "12_routed_route")
+    routed = read_wires(os.path.join(route, "all_routed.wires"), None)
+    for net, body in routed.items():
+        mark_wire(net, body, "all_routed.wires")
+    before = read_wires(os.path.join(route, "before.wires"), set(routed))
+    for net, body in before.items():
+        mark_wire(net, body, "before.wires")
+    nets = len(routed)
     with open(os.path.join(results, "start_locations.json")) as handle:
         start = json.load(handle)
-    with open(os.path.join(results, "12_patched_locations.json")) as handle:
-        patched = json.load(handle)
-    added = [name for name in patched if name not in start]
+    with open(os.path.join(results, "12_used_spares.txt")) as handle:
+        added = [line.strip() for line in handle if line.strip()]
     for name in added:
-        x, y = patched[name]
+        if name not in start:
+            raise SystemExit(f"used spare {name} has no place in start_locations.json")
+        x, y = start[name]
         mark(x, y, name)
     return windows, nets, len(added)
 
@@ -89,21 +104,21 @@ def main():
         draws.append((folder, places))
     total, side = geometry
     changed, nets, added = changed_windows(results, side, pitch)
-    print(f"changed windows: {len(changed)} of {total} (wires of {nets} routed nets, {added} cells of the patch)")
+    print(f"touched windows: {len(changed)} of {total} (old and new wires of {nets} routed nets, {added} used spares)")
     seen = set()
     for folder, places in draws:
         hit = places & changed.keys()
         new = hit - seen
         seen |= hit
-        print(f"{folder}: {len(places)} windows judged, {len(hit)} of them changed, {len(new)} new, "
-              f"{len(seen)} of {len(changed)} changed windows judged so far")
+        print(f"{folder}: {len(places)} windows judged, {len(hit)} of them touched, {len(new)} new, "
+              f"{len(seen)} of {len(changed)} touched windows judged so far")
     judged = set().union(*(places for _, places in draws))
-    print("North at the top, West on the left: # changed and judged, o changed and never judged, + judged only, . neither")
+    print("North at the top, West on the left: # touched and judged, o touched and never judged, + judged only, . neither")
     for row in reversed(range(side)):
         print("  " + "".join("#" if (column, row) in changed and (column, row) in judged else
                               "o" if (column, row) in changed else "+" if (column, row) in judged else "."
                               for column in range(side)))
-    print(f"changed windows judged: {len(seen)} of {len(changed)} ({100.0 * len(seen) / len(changed):.1f}%)")
+    print(f"touched windows judged: {len(seen)} of {len(changed)} ({100.0 * len(seen) / len(changed):.1f}%)")
 
 
 if __name__ == "__main__":

@@ -2,8 +2,8 @@
 # change needs it) and is applied to a copy in build/eco/src. ECO_START is the routed and repaired database
 # before fill. ECO_CONFIG is the change's sign-off configuration: its design names the copy's files, and its
 # [frozen] table, ECO_FROZEN, is written by eco/frozen.py from the patch and committed.
-ECO_PATCH ?=
-ECO_CONFIG ?=
+ECO_PATCH ?= eco/start_irq.patch
+ECO_CONFIG ?= signoff/sce_eco.toml
 ECO_FROZEN ?= $(basename $(ECO_CONFIG)).frozen.toml
 ECO = build/eco
 ECO_SRC = $(ECO)/src
@@ -52,7 +52,7 @@ ECO_LIBERTY = $$(sed -n 's/^set ::env(LIB_FILES) {\(.*\)}/\1/p' $(BUILD)/platfor
 ECO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 ECO_PYTHON = python3
 
-.PHONY: eco-synth eco-patch eco-apply eco-repair
+.PHONY: eco-synth eco-base eco-edits eco-apply eco-route eco-timing
 
 # $(1): step name, $(2): settings, $(3): script
 define eco_openroad
@@ -65,12 +65,11 @@ define eco_openroad
 	@cat $(ECO_LOGS)/$(1).time
 endef
 
-# the patched RTL synthesized as the base was, in a build folder of its own, and linked flat for the
-# comparison
+# the patched RTL synthesized as the base was, in a build folder of its own, for sign-off's equiv
 ECO_SYNTH = $(ECO)/synth
 ECO_NETLIST = $(ECO_SYNTH)/results/1_synth.v
 
-eco-synth: $(ECO_RESULTS)/1_synth_flat.v
+eco-synth: $(ECO_NETLIST)
 
 # the make inside builds the same file as its own synthesis target, so the rule stands only outside it
 ifneq ($(BUILD),$(ECO_SYNTH))
@@ -83,112 +82,115 @@ endif
 $(ECO_STAMPS):
 	mkdir -p $@
 
-$(addprefix $(ECO_STAMPS)/,flat start patch apply repair route): | $(ECO_STAMPS)
+$(addprefix $(ECO_STAMPS)/,base start edits apply route timing): | $(ECO_STAMPS)
 
-$(ECO_STAMPS)/flat: $(ECO_NETLIST) FORCE
-	$(call stamp,$< eco/flatten.tcl,$(OPENROAD_VERSION))
+# 12 The base is release 2.0's layout: its routed and repaired database, where the change starts, and its
+# final database, against which sign-off's [frozen] table compares, must equal the committed digest of
+# cells, places, pins, supply wiring and routed wires (eco/base_digest.txt, written by eco/digest.py).
+ECO_BASE_DIGEST = eco/base_digest.txt
 
-$(ECO_RESULTS)/1_synth_flat.v: $(ECO_STAMPS)/flat
-	$(call eco_openroad,12_flatten,NETLIST=$(ECO_NETLIST) FLAT_NETLIST=$@,eco/flatten.tcl)
+eco-base: $(ECO_REPORTS)/12_base.txt
 
-# 12 the start netlist, the patch and its proof, and the patch applied and placed
+$(ECO_STAMPS)/base: $(ECO_START) $(RESULTS)/final.odb FORCE
+	$(call stamp,$(ECO_START) $(RESULTS)/final.def $(ECO_BASE_DIGEST) eco/digest.py eco/apply_edits.tcl,$(OPENROAD_VERSION))
+
+$(ECO_REPORTS)/12_base.txt: $(ECO_STAMPS)/base
+	$(call eco_openroad,12_base_def,ECO_STEP=def ECO_INPUT=$(ECO_START) ECO_DEF=$(ECO_RESULTS)/base.def,eco/apply_edits.tcl)
+	$(ECO_PYTHON) eco/digest.py --check $(ECO_BASE_DIGEST) 11_eco.odb=$(ECO_RESULTS)/base.def final.odb=$(RESULTS)/final.def > $@.new \
+	  || { cat $@.new; exit 1; }
+	rm $(ECO_RESULTS)/base.def
+	mv $@.new $@
+	tail -n 1 $@
+
+# the start netlist and every cell's place
 $(ECO_STAMPS)/start: $(ECO_START) FORCE
 	$(call stamp,$< eco/apply.tcl,$(OPENROAD_VERSION))
 
-$(ECO_RESULTS)/start.v: $(ECO_STAMPS)/start
+$(ECO_RESULTS)/start.v: $(ECO_STAMPS)/start $(ECO_REPORTS)/12_base.txt
 	$(call eco_openroad,12_start,ECO_STEP=netlist ECO_START=$(ECO_START) ECO_NETLIST=$@ ECO_LOCATIONS=$(ECO_RESULTS)/start_locations.json,eco/apply.tcl)
 
-eco-patch: $(ECO_RESULTS)/patch.json
+# The change's logic synthesized on the spare cells' types and put on free spares, as connections only. The
+# edits are committed (ECO_EDITS_FILE), and the build writes them again and fails when they differ.
+ECO_CHANGE = eco/start_irq.v
+ECO_BINDINGS = eco/start_irq.tsv
+ECO_EDITS_FILE = eco/start_irq_edits.tcl
+ECO_SPARES = $(RESULTS)/5_spares.tsv
 
-$(ECO_STAMPS)/patch: $(ECO_RESULTS)/start.v $(ECO_RESULTS)/1_synth_flat.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) eco/patch.py eco/check_patch.py,$(ECO_UNITS) $(YOSYS_VERSION))
+eco-edits: $(ECO_RESULTS)/12_edits.tcl
 
-$(ECO_RESULTS)/patch.json: $(ECO_STAMPS)/patch
-	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	rm -rf $(ECO_REPORTS)/patch_proofs
-	$(ECO_PYTHON) eco/patch.py --start $(ECO_RESULTS)/start.v --new $(ECO_RESULTS)/1_synth_flat.v \
-	  --liberty $(ECO_LIBERTY) --lef $(ECO_LEF) --locations $(ECO_RESULTS)/start_locations.json \
-	  --units $(ECO_UNITS) --work $(ECO_REPORTS)/patch_proofs --out $@.new 2>&1 | tee $(ECO_LOGS)/12_patch.log
+$(ECO_STAMPS)/edits: $(ECO_RESULTS)/start.v FORCE
+	$(call stamp,$< $(ECO_RESULTS)/start_locations.json $(ECO_SPARES) $(ECO_CHANGE) $(ECO_BINDINGS) eco/spare_map.py eco/patch.py,$(YOSYS_VERSION))
+
+$(ECO_RESULTS)/12_edits.tcl: $(ECO_STAMPS)/edits
+	@mkdir -p $(ECO_REPORTS)/12_map
+	$(ECO_PYTHON) eco/spare_map.py --netlist $(ECO_RESULTS)/start.v --locations $(ECO_RESULTS)/start_locations.json \
+	  --spares $(ECO_SPARES) --change $(ECO_CHANGE) --bindings $(ECO_BINDINGS) --liberty $(ECO_LIBERTY) --lef $(ECO_LEF) \
+	  --work $(ECO_REPORTS)/12_map --edits $@.new --report $(ECO_REPORTS)/12_map.txt --used $(ECO_RESULTS)/12_used_spares.txt \
+	  --table $(ECO_REPORTS)/spares.rst 2>&1 | tee $(ECO_LOGS)/12_map.log
+	cmp $@.new $(ECO_EDITS_FILE) || { echo "$(ECO_EDITS_FILE) differs from the edits that eco/spare_map.py writes"; exit 1; }
 	mv $@.new $@
 
-eco-apply: $(ECO_REPORTS)/12_proof.txt
+eco-apply: $(ECO_RESULTS)/12_changed.odb
 
-$(ECO_STAMPS)/apply: $(ECO_RESULTS)/patch.json $(ECO_START) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_CHAINS) eco/apply.tcl flow/setup.tcl,$(PLACE_SETTINGS) $(OPENROAD_VERSION))
+$(ECO_STAMPS)/apply: $(ECO_RESULTS)/12_edits.tcl $(ECO_START) FORCE
+	$(call stamp,$(filter-out FORCE,$^) eco/apply_edits.tcl flow/setup.tcl,$(OPENROAD_VERSION))
 
-$(ECO_RESULTS)/12_patched.odb: $(ECO_STAMPS)/apply
-	$(call eco_openroad,12_apply,$(PLACE_SETTINGS) ECO_STEP=apply ECO_START=$(ECO_START) ECO_PATCH=$(ECO_RESULTS)/patch.json \
-	  ECO_CHAINS_IN=$(ECO_CHAINS) ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.txt ECO_NETS=$(ECO_RESULTS)/12_patched_nets.txt \
-	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_apply.txt,eco/apply.tcl)
+$(ECO_RESULTS)/12_changed.odb: $(ECO_STAMPS)/apply
+	$(call eco_openroad,12_apply,ECO_STEP=apply ECO_INPUT=$(ECO_START) ECO_EDITS=$(ECO_RESULTS)/12_edits.tcl \
+	  ECO_NETS=$(ECO_RESULTS)/12_changed_nets.txt ECO_OUTPUT=$@,eco/apply_edits.tcl)
+	grep "^connections made\|^new nets\|^nets touched" $(ECO_LOGS)/12_apply.log
 
-# the patched database's netlist proved against the patched RTL's, register by register, in the units changed
-# and wherever a new cell reaches
-$(ECO_REPORTS)/12_proof.txt: $(ECO_RESULTS)/12_patched.odb eco/check_patch.py
-	$(call eco_openroad,12_patched_netlist,ECO_STEP=netlist ECO_START=$< ECO_NETLIST=$(ECO_RESULTS)/12_patched.v ECO_LOCATIONS=$(ECO_RESULTS)/12_patched_locations.json,eco/apply.tcl)
-	$(ECO_PYTHON) eco/check_patch.py --patched $(ECO_RESULTS)/12_patched.v --new $(ECO_RESULTS)/1_synth_flat.v \
-	  --liberty $(ECO_LIBERTY) --lef $(ECO_LEF) --units $(ECO_UNITS) --work $(ECO_REPORTS)/12_proof > $@.new
+# The touched nets routed with every other wire held. The route reads only the cells and wiring within
+# ECO_ROUTE_MARGIN um of the routed nets' pins, on the layers up to ECO_ROUTE_TOP_LAYER, and a held net that it
+# must open after all stands in its report with the reason.
+ECO_ROUTE_ITERATIONS = 20
+ECO_ROUTE_PASSES = 6
+ECO_ROUTE_MARGIN = 10
+ECO_ROUTE_TOP_LAYER = M4
+ECO_ROUTE_RESUME ?=
+
+eco-route: $(ECO_RESULTS)/12_routed.odb
+
+$(ECO_STAMPS)/route: $(ECO_RESULTS)/12_changed.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_changed_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_TOP_LAYER) $(NUM_CORES) $(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
+	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_changed.odb ECO_NETS=$(ECO_RESULTS)/12_changed_nets.txt \
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_TOP_LAYER=$(ECO_ROUTE_TOP_LAYER) \
+	  ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME),eco/route.tcl)
+
+# The changed block timed from its own extraction in both modes at every corner, in place of the base's
+# repair stage: a miss fails, since a metal-only change may not swap, size or add a cell. The passed database
+# stands as results/11_eco.odb, where the base's final stage starts, and make is told never to rebuild it.
+eco-timing: $(ECO_REPORTS)/12_timing.txt
+
+$(ECO_STAMPS)/timing: $(ECO_RESULTS)/12_routed.odb FORCE
+	$(call stamp,$< $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_TCL) flow/eco.tcl eco/timing.tcl,$(ECO_SETTINGS) $(OPENROAD_VERSION))
+
+$(ECO_REPORTS)/12_timing.txt: $(ECO_STAMPS)/timing
+	$(call eco_openroad,12_extract,$(ECO_SETTINGS) ECO_STEP=extract ECO_DATABASE=12_routed,flow/eco.tcl)
+	$(call eco_openroad,12_timing_func,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=12_routed MODE=func,flow/eco.tcl)
+	$(call eco_openroad,12_timing_shift,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=12_routed MODE=shift,flow/eco.tcl)
+	$(call eco_openroad,12_timing,ECO_BASE_REPORTS=$(REPORTS) ECO_TIMING=$@.new,eco/timing.tcl)
 	mv $@.new $@
 	cat $@
 
-# timing repair of the new cells alone, on the placement estimate, before the route
-eco-repair: $(ECO_RESULTS)/12_repaired.odb
-
-$(ECO_STAMPS)/repair: $(ECO_REPORTS)/12_proof.txt $(ECO_RESULTS)/12_patched.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BUILD)/backend_platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_TCL) eco/repair.tcl,$(GRT_SETTINGS) $(OPENROAD_VERSION))
-
-$(ECO_RESULTS)/12_repaired.odb: $(ECO_STAMPS)/repair
-	$(call eco_openroad,12_repair,$(GRT_SETTINGS) ECO_INPUT=12_patched.odb ECO_PATCH=$(ECO_RESULTS)/patch.json \
-	  ECO_NETS_IN=$(ECO_RESULTS)/12_patched_nets.txt ECO_NETS=$(ECO_RESULTS)/12_repaired_nets.txt ECO_OUTPUT=$@ \
-	  ECO_REPORT=$(ECO_REPORTS)/12_repair.txt,eco/repair.tcl)
-
-# the changed nets routed with every other wire held as it was
-$(ECO_STAMPS)/route: $(ECO_RESULTS)/12_repaired.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/12_repaired_nets.txt eco/route_opened.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(NUM_CORES) $(OPENROAD_VERSION))
-
-# Held nets that the route must open after all stand in eco/route_opened.txt, each with its reason. A route
-# of at most ECO_ROUTE_PASSES passes opens the held nets that each pass leaves at corner spacing, and
-# ECO_ROUTE_RESUME=N starts such a route again at its pass N, on the files of the passes before it.
-ECO_ROUTE_ITERATIONS = 20
-ECO_ROUTE_PASSES = 12
-ECO_ROUTE_RESUME ?=
-
-$(ECO_RESULTS)/12_routed.odb: $(ECO_STAMPS)/route
-	{ cat $(ECO_RESULTS)/12_repaired_nets.txt; cut -d' ' -f1 eco/route_opened.txt; } | sort -u > $(ECO_RESULTS)/12_route_nets.txt
-	$(call eco_openroad,12_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/12_repaired.odb ECO_NETS=$(ECO_RESULTS)/12_route_nets.txt \
-	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/12_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME),eco/route.tcl)
-
-# The route's corner check run again on the last route's scratch DEF and routed wires, for diagnosis: it
-# writes 12_routed_route/corners_check.txt.
-.PHONY: eco-route-corners
-eco-route-corners:
-	$(call eco_openroad,12_route_corners,$(BACKEND_SETTINGS) ECO_ROUTE_STEP=corners ECO_ROUTE_WORK=$(ECO_RESULTS)/12_routed_route,eco/route.tcl)
-	wc -l $(ECO_RESULTS)/12_routed_route/corners_check.txt
-
-# The same check on a database with regular wires, for diagnosis: CHECK_DB, with the nets of CHECK_NETS (one
-# a line, name first) taken as routed and every other net as held; it writes CHECK_OUT.
-.PHONY: eco-corners-db
-eco-corners-db:
-	$(call eco_openroad,12_corners_db,$(BACKEND_SETTINGS) ECO_ROUTE_STEP=corners_db ECO_ROUTE_WORK=$(ECO_RESULTS)/12_corners_db \
-	  ECO_CHECK_DB=$(CHECK_DB) ECO_CHECK_NETS=$(CHECK_NETS) ECO_CHECK_OUT=$(CHECK_OUT),eco/route.tcl)
-	wc -l $(CHECK_OUT)
-
-# From the route on, the base's own stages run unchanged in the ECO's build folder: stage 11 times both
-# modes at every corner from its own extraction and mends a miss, then fill, GDS, views and their reading.
-# The routed ECO database stands there as results/10_route.odb, which make is told never to rebuild.
 ifneq ($(BUILD),$(ECO_BUILD))
-$(ECO_RESULTS)/10_route.odb: $(ECO_RESULTS)/12_routed.odb
-	cp $< $@.new
+$(ECO_RESULTS)/11_eco.odb: $(ECO_REPORTS)/12_timing.txt
+	cp $(ECO_RESULTS)/12_routed.odb $@.new
 	mv $@.new $@
+	cp $(ECO_SPARES) $(ECO_RESULTS)/5_spares.tsv
 endif
 
-# The base's handoff target calls make again for the resolved SDC, and that call would not keep the routed
+# The base's handoff target calls make again for the resolved SDC, and that call would not keep the changed
 # database old, so its steps are spelled out here, each call told to keep it.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/10_route.odb
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/11_eco.odb
 ECO_HANDOFF = $(ECO_BUILD)/handoff
 ECO_VIEWS = $(ECO_BUILD)/views
 
 .PHONY: eco-handoff
-eco-handoff: $(ECO_RESULTS)/10_route.odb
+eco-handoff: $(ECO_RESULTS)/11_eco.odb
 	$(ECO_MAKE) $(ECO_BUILD)/platform.tcl $(ECO_BUILD)/backend_platform.tcl
 	$(ECO_MAKE) gds views
 	$(ECO_MAKE) -j $(HANDOFF_JOBS) resolved-sdc
@@ -201,45 +203,54 @@ eco-handoff: $(ECO_RESULTS)/10_route.odb
 	$(ECO_MAKE) -j $(HANDOFF_JOBS) read-views
 	ls -l $(ECO_HANDOFF)
 
-# The [frozen] table of the ECO's sign-off names the cells that the patch removes and the flip-flops that it
-# adds, and is committed; the build writes it again and fails when the committed one differs.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_RESULTS)/patch.json
-	$(ECO_PYTHON) eco/frozen.py --patch $< --start $(ECO_START) --out $(ECO_REPORTS)/$(notdir $(ECO_FROZEN))
-	cmp $(ECO_REPORTS)/$(notdir $(ECO_FROZEN)) $(ECO_FROZEN) || \
-	  { echo "$(ECO_FROZEN) differs from the patch's; write it with eco/frozen.py"; exit 1; }
-
-# The ECO's sign-off and every own check on its build, as the base's target runs them on its own. A build
-# that fails stops it, so that no sign-off judges, or records, an older database.
+# The change's sign-off and every own check on its build. A build that fails stops it, so that no sign-off
+# judges, or records, an older database. The chains and pins are the base's, since the change moves neither.
 ECO_FINAL = $(ECO_RESULTS)/final.odb
+ECO_USED = $(ECO_RESULTS)/12_used_spares.txt
 ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: eco-signoff
 eco-signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) eco-handoff eco-image || { echo "eco-signoff: the ECO's build failed, so nothing is signed off"; exit 1; }; \
-	$(MAKE) eco-frozen || status=1; \
+	$(MAKE) eco-handoff eco-image eco-layers || { echo "eco-signoff: the change's build failed, so nothing is signed off"; exit 1; }; \
 	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out build/signoff/sce_eco || status=1; \
-	ODB=$(ECO_FINAL) CHAINS=$(ECO_REPORTS)/scan_chains.txt checks/scan_shift/run.sh || status=1; \
+	ODB=$(ECO_FINAL) CHAINS=$(REPORTS)/scan_chains.txt checks/scan_shift/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/xprop/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/latency/run.sh || status=1; \
-	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef TB=$(ECO_SRC)/tb/sce_tb.sv checks/power/run.sh || status=1; \
+	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef TB=$(ECO_SRC)/tb/sce_tb.sv SPARES_USED=$(ECO_USED) checks/power/run.sh || status=1; \
+	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
+	  BACKEND_SETTINGS=$(BUILD)/backend_platform.tcl checks/clock_slew/run.sh || status=1; \
 	ODB=$(ECO_FINAL) openroad -no_init -no_splash -exit checks/slvt_share.tcl || status=1; \
-	$(MAKE) check-placed PLACED=$(ECO_FINAL) || status=1; \
+	$(MAKE) check-placed PLACED=$(ECO_FINAL) SPARES_USED=$(ECO_USED) || status=1; \
+	python3 flow/compare_pins.py flow/pins.csv $(ECO_FINAL) || status=1; \
+	python3 flow/compare_pins.py flow/pins.csv $(ECO_VIEWS)/sce.lef || status=1; \
+	$(MAKE) eco-lockstep || status=1; \
 	exit $$status
 
-# the routed ECO with the cells that it added marked
+# the changed block with the used spares marked
 .PHONY: eco-image
 eco-image: $(ECO_REPORTS)/eco_final.png
 
-$(ECO_REPORTS)/eco_final.png: $(ECO_FINAL) eco/image.tcl
+$(ECO_REPORTS)/eco_final.png: $(ECO_FINAL) $(ECO_USED) eco/image.tcl
 	rm -f $@
-	env $(COMMON_SETTINGS) RESULTS=$(ECO_RESULTS) ECO_START_CELLS=$(ECO_RESULTS)/start_locations.json ECO_IMAGE=$@ \
+	env $(COMMON_SETTINGS) RESULTS=$(ECO_RESULTS) ECO_MARK_CELLS=$(ECO_USED) ECO_IMAGE=$@ \
 	  PLATFORM_SETTINGS=$(BUILD)/platform.tcl QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui eco/image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
 	grep "^cells marked" $(ECO_LOGS)/eco_image.log
 	test -s $@
+
+# the layers whose shapes differ between release 2.0's GDS and the changed block's, an XOR a layer: the masks
+# that the change needs
+.PHONY: eco-layers
+eco-layers: $(ECO_REPORTS)/12_layers.txt
+
+$(ECO_REPORTS)/12_layers.txt: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds eco/gds_xor.py
+	$(or $(PYTHON_EXE),python3) eco/gds_xor.py $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --report $@.new > $(ECO_LOGS)/12_layers.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/12_layers.log; exit 1; }
+	mv $@.new $@
+	tail -n 2 $@
 
 # Further draws of sign-off's DRC windows on the ECO's layout, one folder a seed, and how many of the windows
 # that the ECO changed (its routed wires and the patch's cells) the sign-off run and these draws judged.
@@ -267,3 +278,25 @@ ECO_COMPARE_BASE ?= build/signoff/sce
 eco-compare-timing:
 	$(ECO_PYTHON) eco/compare_timing.py $(ECO_COMPARE_BASE) build/signoff/sce_eco func shift > build/signoff/eco_compare_timing.txt
 	cat build/signoff/eco_compare_timing.txt
+
+# Release 2.0's RTL, prefixed r20_ into the build folder from rtl/, against the patched copy in lockstep, with
+# IRQ_ENABLE.START never written 1 and the read data that the change alters (ID, and bit 2 of IRQ_STATUS and
+# IRQ_ENABLE) left out of the comparison. The plant run must fail on a delay of res_valid, on each flip of read
+# data bits beside the excepted ones, and on a write that sets IRQ_ENABLE.START.
+ECO_LOCKSTEP = build/lockstep_eco
+ECO_LOCKSTEP_SETTINGS = LOCKSTEP_RTL=$(ECO_SRC)/rtl LOCKSTEP_REFERENCE=$(ECO_LOCKSTEP)/release_2_0 LOCKSTEP_PREFIX=r20_ \
+  LOCKSTEP_RELEASES='2.0 2.1' LOCKSTEP_ENABLE_ZERO=00000004 \
+  LOCKSTEP_EXCEPT='s_axi_rdata@00:ffffffff s_axi_rdata@0c:00000004 s_axi_rdata@10:00000004'
+ECO_LOCKSTEP_PLANTS = res_valid s_axi_rdata@0c:00000002 s_axi_rdata@10:00000008 s_axi_rdata@08:00000004 s_axi_rdata@18:00000004 \
+  enable_zero
+
+.PHONY: eco-lockstep eco-lockstep-plant eco-lockstep-reference
+
+eco-lockstep-reference:
+	ref/generate.sh --prefix r20_ rtl $(ECO_LOCKSTEP)/release_2_0
+
+eco-lockstep: eco-src eco-lockstep-reference
+	env $(ECO_LOCKSTEP_SETTINGS) $(LOCKSTEP) $(ECO_LOCKSTEP)
+
+eco-lockstep-plant: eco-src eco-lockstep-reference
+	env $(ECO_LOCKSTEP_SETTINGS) $(LOCKSTEP) $(addprefix --plant ,$(ECO_LOCKSTEP_PLANTS)) $(ECO_LOCKSTEP)

@@ -1,4 +1,4 @@
-# The routed ECO with the cells that it added highlighted. The wires of the whole block would hide them, so
+# The changed block with the spares that the change uses highlighted. The wires of the whole block would hide them, so
 # only M1 and the cells are drawn.
 read_db $::env(RESULTS)/final.odb
 set block [ord::get_db_block]
@@ -8,19 +8,21 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
-# cells of the start database, by their names without the escapes
-package require json
-set channel [open $::env(ECO_START_CELLS)]
-set start [json::json2dict [read $channel]]
+# the spares that the change uses, one name a line
+set channel [open $::env(ECO_MARK_CELLS)]
+set names [split [string trim [read $channel]] "\n"]
 close $channel
 set marked 0
-foreach inst [$block getInsts] {
-  if { [dict exists $start [string map {\\ {}} [$inst getName]]] || [[$inst getMaster] getType] != "CORE" } {
-    continue
+foreach name $names {
+  if { [$block findInst $name] == "NULL" } {
+    error "no instance $name to mark"
   }
   # select takes a glob on the name without its escapes
-  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} [string map {\\ {}} [$inst getName]]]
+  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
   incr marked [select -type Inst -name $pattern -highlight 3]
+}
+if { $marked != [llength $names] } {
+  error "marked $marked cells of [llength $names]"
 }
 puts "cells marked: $marked"
 

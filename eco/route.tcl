@@ -376,7 +376,7 @@ proc hold_wires { nets } {
     }
     set wire [$net getWire]
     if { $wire == "NULL" } {
-      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $::region == "" } {
         error "[$net getName] has no wire and is not listed"
       }
       continue
@@ -386,9 +386,25 @@ proc hold_wires { nets } {
     foreach shape $shapes {
       if { [lindex $shape 0] == "rect" } {
         lassign $shape kind layer x1 y1 x2 y2
+        if { $::region != "" } {
+          lassign $::region rx1 ry1 rx2 ry2
+          if { $x2 <= $rx1 || $x1 >= $rx2 || $y2 <= $ry1 || $y1 >= $ry2 } {
+            continue
+          }
+          set x1 [expr { max($x1, $rx1) }]
+          set y1 [expr { max($y1, $ry1) }]
+          set x2 [expr { min($x2, $rx2) }]
+          set y2 [expr { min($y2, $ry2) }]
+        }
         odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
       } else {
         lassign $shape kind via x y
+        if { $::region != "" } {
+          lassign $::region rx1 ry1 rx2 ry2
+          if { $x < $rx1 || $x > $rx2 || $y < $ry1 || $y > $ry2 } {
+            continue
+          }
+        }
         odb::dbSBox_create $special $via $x $y NONE
       }
     }
@@ -397,6 +413,83 @@ proc hold_wires { nets } {
     incr held
   }
   return $held
+}
+
+# The route reads only the die around the routed nets: every pin of a routed net lies ECO_ROUTE_MARGIN um or
+# more inside the region, cells and ports not wholly inside it are removed from the route session's copy, and held wires are cut
+# at its edge. A route of the whole die spent 7 to 18 minutes a pass on the fixed wiring, whatever the
+# number of nets. Returns the region, {x1 y1 x2 y2} in database units.
+proc clip_to_region { nets } {
+  set block [ord::get_db_block]
+  set margin [expr { int(round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])) }]
+  set x1 {}
+  dict for { name reason } $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if { $x1 == "" } {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr { min($x1, [$box xMin]) }]
+      set y1 [expr { min($y1, [$box yMin]) }]
+      set x2 [expr { max($x2, [$box xMax]) }]
+      set y2 [expr { max($y2, [$box yMax]) }]
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      error "$name reaches a port, so the route cannot cut the die around it"
+    }
+  }
+  set die [$block getDieArea]
+  set x1 [expr { max([$die xMin], $x1 - $margin) }]
+  set y1 [expr { max([$die yMin], $y1 - $margin) }]
+  set x2 [expr { min([$die xMax], $x2 + $margin) }]
+  set y2 [expr { min([$die yMax], $y2 + $margin) }]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" } {
+        dict set ::clipped [[$iterm getNet] getName] {}
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if { [$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2 } {
+        dict set ::clipped [[$bterm getNet] getName] {}
+        odb::dbBTerm_destroy $bterm
+        break
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $y1 || [$box yMax] > $y2 } {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } } {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if { [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2 } {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+    }
+  }
+  $block setDieArea [odb::new_Rect $x1 $y1 $x2 $y2]
+  puts [format "route region: %.2f %.2f %.2f %.2f um, %d cells outside it left out" \
+    [expr { $x1 / double([$block getDbUnitsPerMicron]) }] [expr { $y1 / double([$block getDbUnitsPerMicron]) }] \
+    [expr { $x2 / double([$block getDbUnitsPerMicron]) }] [expr { $y2 / double([$block getDbUnitsPerMicron]) }] $removed]
+  return [list $x1 $y1 $x2 $y2]
 }
 
 # Covered quadrants around a point among a net's rectangles on one layer: a list of the covered ones of NE,
@@ -666,18 +759,32 @@ if { $step == "route" } {
       error "$name kept its wire in the DEF"
     }
   }
+  # A held net that the region cuts loses pins, and the router would take it for a net to route, so it stays
+  # special rather than fixed, and so does a net with a port (DRT-0415 on irq, though its wire was fixed).
+  set ::region {}
+  set ::clipped {}
+  if { [info exists ::env(ECO_ROUTE_MARGIN)] && $::env(ECO_ROUTE_MARGIN) != "" } {
+    set ::region [clip_to_region $nets]
+  }
   set fixed {}
   if { [file exists $::work/pass_request.txt] } {
-    set fixed [near_nets $nets]
-    dict for { name value } $fixed {
-      fix_wire [$block findNet $name]
+    dict for { name value } [near_nets $nets] {
+      if { ![dict exists $::clipped $name] && [llength [[$block findNet $name] getBTerms]] == 0 } {
+        dict set fixed $name $value
+        fix_wire [$block findNet $name]
+      }
     }
   }
   puts "held nets near the pass's nets, kept as fixed wires: [dict size $fixed]"
   puts "held nets made special: [hold_wires [dict merge $nets $fixed]]"
   puts "nets to route: [dict size $nets]"
 
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  set top $::env(MAX_ROUTING_LAYER)
+  if { [info exists ::env(ECO_ROUTE_TOP_LAYER)] && $::env(ECO_ROUTE_TOP_LAYER) != "" } {
+    set top $::env(ECO_ROUTE_TOP_LAYER)
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top -clock $::env(MIN_ROUTING_LAYER)-$top
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top $::env(ROUTING_ADJUSTMENT)
   global_route -congestion_report_file $::work/congestion.rpt -verbose
 
   file delete $::work/route_drc.rpt

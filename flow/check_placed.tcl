@@ -284,6 +284,16 @@ while { [gets $channel line] >= 0 } {
   dict set listed $name [list $group $kind $master $level [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]]
 }
 close $channel
+
+# Spares that a metal-only change has put to use count as design cells, and keep their master and leaf.
+set used [dict create]
+if { [info exists ::env(SPARES_USED)] && $::env(SPARES_USED) != "" } {
+  set channel [open $::env(SPARES_USED)]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set used $name 1
+  }
+  close $channel
+}
 set columns {}
 for { set factor 0 } { $factor < 4 } { incr factor } {
   lassign [dict get $bank_boxes $factor low] lx0 ly0 lx1 ly1
@@ -308,7 +318,7 @@ proc tie_of { iterm } {
 }
 set wrong {}
 set seen [dict create]
-set counts [dict create design 0 logic 0 flop 0 tie 0]
+set counts [dict create design 0 used 0 logic 0 flop 0 tie 0]
 set areas [dict create design 0.0 logic 0.0 flop 0.0 tie 0.0]
 set farthest 0
 foreach inst [$block getInsts] {
@@ -327,6 +337,21 @@ foreach inst [$block getInsts] {
   }
   dict set seen $name 1
   lassign [dict get $listed $name] group kind listed_master level x y
+  if { [dict exists $used $name] } {
+    dict incr counts design
+    dict set areas design [expr { [dict get $areas design] + [area_um2 $inst] }]
+    dict incr counts used
+    if { [$master getName] != $listed_master } {
+      lappend wrong "used spare $name is [$master getName], not $listed_master"
+    }
+    if { $kind == "flop" } {
+      set clock [source_net [[$inst findITerm CLK] getNet]]
+      if { $clock == "NULL" || [llength [$clock getBTerms]] == 0 || [[lindex [$clock getBTerms] 0] getName] != $level } {
+        lappend wrong "used spare $name is not on an ungated leaf of $level"
+      }
+    }
+    continue
+  }
   dict incr counts $kind
   dict set areas $kind [expr { [dict get $areas $kind] + [area_um2 $inst] }]
   if { [$master getName] != $listed_master } {
@@ -367,10 +392,15 @@ dict for { name entry } $listed {
     lappend wrong "$name is missing"
   }
 }
+dict for { name value } $used {
+  if { ![dict exists $listed $name] } {
+    lappend wrong "used spare $name is no listed spare"
+  }
+}
 judge "spare cells" [expr { [llength $wrong] == 0 && [dict size $listed] > 0 }] \
-  [format "%d design cells (%.1f um2); spares: %d logic (%.1f um2), %d flip-flops (%.1f um2), %d ties (%.1f um2),\
+  [format "%d design cells (%.1f um2, %d used spares among them); spares: %d logic (%.1f um2), %d flip-flops (%.1f um2), %d ties (%.1f um2),\
     at most %.1f um from their group, %.2f%% of the design cells%s" \
-    [dict get $counts design] [dict get $areas design] [dict get $counts logic] [dict get $areas logic] \
+    [dict get $counts design] [dict get $areas design] [dict get $counts used] [dict get $counts logic] [dict get $areas logic] \
     [dict get $counts flop] [dict get $areas flop] [dict get $counts tie] [dict get $areas tie] [microns $farthest] \
     [expr { 100.0 * ([dict get $counts logic] + [dict get $counts flop]) / max(1, [dict get $counts design]) }] \
     [expr { [llength $wrong] ? "; wrong: [join [lrange $wrong 0 9] {, }][expr { [llength $wrong] > 10 ? " and [expr { [llength $wrong] - 10 }] more" : "" }]" : "" }]]

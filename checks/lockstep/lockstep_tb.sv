@@ -30,7 +30,7 @@ module lockstep_tb;
   logic scan_en = 0;
   logic [7:0] scan_in = '0;
 
-  // outputs of release 1.1 (old_) and of the design under test (new_)
+  // outputs of the reference release (old_) and of the design under test (new_)
   wire old_ld_ready, new_ld_ready;
   wire old_chal_ready, new_chal_ready;
   wire old_res_valid, new_res_valid;
@@ -49,7 +49,7 @@ module lockstep_tb;
   wire old_irq, new_irq;
   wire [7:0] old_scan_out, new_scan_out;
 
-  r11_sce release_1_1 (
+  `LOCKSTEP_REFERENCE old_release (
     .core_clk(core_clk), .cfg_clk(cfg_clk), .core_rst_n(core_rst_n), .cfg_rst_n(cfg_rst_n),
     .ld_valid(ld_valid), .ld_ready(old_ld_ready), .ld_data(ld_data),
     .chal_valid(chal_valid), .chal_ready(old_chal_ready), .chal_data(chal_data),
@@ -63,7 +63,7 @@ module lockstep_tb;
     .s_axi_rready(s_axi_rready),
     .irq(old_irq), .scan_en(scan_en), .scan_in(scan_in), .scan_out(old_scan_out));
 
-  sce release_2_0 (
+  sce new_release (
     .core_clk(core_clk), .cfg_clk(cfg_clk), .core_rst_n(core_rst_n), .cfg_rst_n(cfg_rst_n),
     .ld_valid(ld_valid), .ld_ready(new_ld_ready), .ld_data(ld_data),
     .chal_valid(chal_valid), .chal_ready(new_chal_ready), .chal_data(chal_data),
@@ -83,6 +83,16 @@ module lockstep_tb;
   int sweeps = 12;
   string plant = "";
   int planted = 0;
+  string old_name = "1.1";
+  string new_name = "2.0";
+
+  // read data bits left out of the comparison, and bits that a plant flips in the design's read data, by offset
+  logic [31:0] rdata_except [8] = '{default: '0};
+  logic [31:0] rdata_flip [8] = '{default: '0};
+
+  // IRQ_ENABLE bits that no write of the stimulus sets, unless a plant lets it
+  logic [31:0] enable_zero = '0;
+  bit enable_unheld = 0;
 
   // clocks as in the project's testbench: cfg_clk is core_clk divided by two, rising edges aligned
   real high_ns = 0.470;
@@ -182,7 +192,7 @@ module lockstep_tb;
   int axi_idle_percent = 60;
   int axi_ready_percent = 67;
 
-  // shard progress and coverage, on release 1.1's ports
+  // shard progress and coverage, on the reference's ports
   longint started = 0;
   longint ended = 0;
   bit engine_busy = 0;
@@ -302,6 +312,8 @@ module lockstep_tb;
   bit irq_before = 0;
   bit cfg_reset_before = 1;
   int cfg_since_reset = 100;
+  longint excepted_reads [8] = '{default: 0};
+  longint enable_cleared = 0;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     aw_taken = s_axi_awvalid && old_s_axi_awready;
@@ -315,6 +327,11 @@ module lockstep_tb;
 
     if (r_taken && read_pending_seen && read_offset == 3'd0) id_reads = id_reads + 1;
     if (r_taken && read_pending_seen && read_offset == 3'd6) rounds_reads = rounds_reads + 1;
+
+    // a difference that reaches a taken read has passed the comparison, so it lies in excepted bits
+    if (r_taken && read_pending_seen && old_s_axi_rdata !== new_s_axi_rdata)
+      excepted_reads[read_offset] = excepted_reads[read_offset] + 1;
+
     if (ar_taken) begin
       reads[s_axi_araddr[4:2]] = reads[s_axi_araddr[4:2]] + 1;
       read_pending_seen = 1;
@@ -322,6 +339,8 @@ module lockstep_tb;
       if (cfg_since_reset <= 4) reads_after_reset = reads_after_reset + 1;
     end
     if (aw_taken && w_taken) begin
+      if (s_axi_awaddr[4:2] == 3'd4 && (s_axi_wdata & enable_zero) != 0)
+        lockstep_fail($sformatf("stimulus wrote %h to IRQ_ENABLE, setting a bit of %h", s_axi_wdata, enable_zero));
       if (cfg_since_reset <= 4) writes_after_reset = writes_after_reset + 1;
       if (!s_axi_wstrb[0]) strobe_low_writes = strobe_low_writes + 1;
       else begin
@@ -520,6 +539,10 @@ module lockstep_tb;
             write_state = 1;
           end
           if (write_state == 1) begin
+            if (current_write.address[4:2] == 3'd4 && (current_write.data & enable_zero) != 0 && !enable_unheld) begin
+              current_write.data = current_write.data & ~enable_zero;
+              enable_cleared = enable_cleared + 1;
+            end
             aw_lag = chance(70) ? 0 : $urandom_range(2, 0);
             w_lag = aw_lag != 0 ? 0 : chance(70) ? 0 : $urandom_range(2, 0);
             s_axi_awaddr = current_write.address;
@@ -557,7 +580,7 @@ module lockstep_tb;
     end
   end
 
-  // release 2.0's outputs one core cycle late, for a planted difference
+  // the design's outputs one core cycle late, for a planted difference
   logic late_ld_ready, late_chal_ready, late_res_valid, late_res_final;
   logic [127:0] late_res_data;
   logic [3:0] late_res_round;
@@ -588,15 +611,23 @@ module lockstep_tb;
                               "s_axi_rvalid", "irq"};
 
   task automatic compare(input int index, input string port, input logic [127:0] old_value,
-                         input logic [127:0] new_value, input logic [127:0] late_value);
+                         input logic [127:0] new_value, input logic [127:0] late_value,
+                         input logic [127:0] ignored = '0);
     logic [127:0] seen;
     seen = planted == index ? late_value : new_value;
-    if (old_value !== seen)
-      lockstep_fail($sformatf("port %s cycle %0d (%0t): release 1.1 %0h, release 2.0 %0h", port, core_cycle, $realtime,
-                              old_value, seen));
+    if ((old_value & ~ignored) !== (seen & ~ignored))
+      lockstep_fail($sformatf("port %s cycle %0d (%0t): release %s %0h, release %s %0h", port, core_cycle, $realtime,
+                              old_name, old_value, new_name, seen));
   endtask
 
+  // s_axi_rdata holds the data of the last read taken, in or out of a cfg reset, so its exception and flip
+  // follow that read's offset
+  logic [31:0] rdata_mask;
+  logic [31:0] rdata_bits;
+
   always @(negedge core_clk) begin : comparison
+    rdata_mask = read_pending_seen ? rdata_except[read_offset] : '0;
+    rdata_bits = read_pending_seen ? rdata_flip[read_offset] : '0;
     if (compare_on && !failed) begin
       compare(1, "ld_ready", old_ld_ready, new_ld_ready, late_ld_ready);
       compare(2, "chal_ready", old_chal_ready, new_chal_ready, late_chal_ready);
@@ -609,7 +640,7 @@ module lockstep_tb;
       compare(9, "s_axi_wready", old_s_axi_wready, new_s_axi_wready, late_s_axi_wready);
       compare(10, "s_axi_bvalid", old_s_axi_bvalid, new_s_axi_bvalid, late_s_axi_bvalid);
       compare(11, "s_axi_arready", old_s_axi_arready, new_s_axi_arready, late_s_axi_arready);
-      compare(12, "s_axi_rdata", old_s_axi_rdata, new_s_axi_rdata, late_s_axi_rdata);
+      compare(12, "s_axi_rdata", old_s_axi_rdata, new_s_axi_rdata ^ rdata_bits, late_s_axi_rdata ^ rdata_bits, rdata_mask);
       compare(13, "s_axi_rvalid", old_s_axi_rvalid, new_s_axi_rvalid, late_s_axi_rvalid);
       compare(14, "irq", old_irq, new_irq, late_irq);
       compare(0, "s_axi_bresp", old_s_axi_bresp, new_s_axi_bresp, new_s_axi_bresp);
@@ -860,6 +891,7 @@ module lockstep_tb;
     if (long_waits == 0) missing = {missing, " no challenge wait of 300 cycles or more"};
     if (early_challenges == 0) missing = {missing, " no challenge offered early"};
     if (ld_gaps == 0 || res_stalls == 0) missing = {missing, " no load gap or result stall"};
+    if (rdata_except.or() != 0 && excepted_reads.sum() == 0) missing = {missing, " no read differed in the excepted bits"};
     if (missing != "") lockstep_fail({"stimulus too weak:", missing});
   endtask
 
@@ -879,11 +911,28 @@ module lockstep_tb;
     void'($value$plusargs("sweeps=%d", sweeps));
     if (cycle_budget == 0) cycle_budget = 40000 * sweeps + 40000;
     void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("old_release=%s", old_name));
+    void'($value$plusargs("new_release=%s", new_name));
+    void'($value$plusargs("enable_zero=%h", enable_zero));
+    for (int offset = 0; offset < 8; offset++) begin
+      void'($value$plusargs($sformatf("except_rdata_%02h=%%h", 5'(offset * 4)), rdata_except[offset]));
+      void'($value$plusargs($sformatf("flip_rdata_%02h=%%h", 5'(offset * 4)), rdata_flip[offset]));
+      if (rdata_except[offset] != 0)
+        $display("note: bits %h of s_axi_rdata are not compared while it holds a read of %h", rdata_except[offset], 5'(offset * 4));
+      if ((rdata_flip[offset] & rdata_except[offset]) != 0)
+        lockstep_fail($sformatf("+flip_rdata_%02h=%h flips excepted bits", 5'(offset * 4), rdata_flip[offset]));
+      if (rdata_flip[offset] != 0)
+        $display("note: bits %h of release %s's s_axi_rdata are flipped in the comparison while it holds a read of %h",
+                 rdata_flip[offset], new_name, 5'(offset * 4));
+    end
+    enable_unheld = $test$plusargs("plant_enable_zero");
+    if (enable_zero != 0) $display("note: no write sets bits %h of IRQ_ENABLE", enable_zero);
+    if (enable_unheld) $display("note: +plant_enable_zero lets the stimulus write bits %h of IRQ_ENABLE", enable_zero);
     void'($urandom(seed));
     if (plant != "") begin
       foreach (plant_ports[index]) if (plant_ports[index] == plant) planted = index + 1;
       if (planted == 0) lockstep_fail($sformatf("+plant=%s names no port that a delay can show", plant));
-      $display("note: +plant=%s delays release 2.0's %s by one core cycle in the comparison", plant, plant);
+      $display("note: +plant=%s delays release %s's %s by one core cycle in the comparison", plant, new_name, plant);
     end
     axi_idle_percent = $urandom_range(75, 35);
     axi_ready_percent = $urandom_range(90, 50);
@@ -1010,6 +1059,10 @@ module lockstep_tb;
     $display(", STARTs written %0d in a shard and %0d in a core reset, irq rose %0d times", busy_starts, reset_starts, irq_rises);
     $display("coverage: resets core %0d, cfg %0d, both %0d, %0d of the minimum length, %0d AXI offers in a cfg reset, %0d reads and %0d writes taken just after one",
              core_resets, cfg_resets, both_resets, minimum_resets, offers_in_reset, reads_after_reset, writes_after_reset);
+    if (rdata_except.or() != 0 || enable_zero != 0)
+      $display("coverage: reads taken with excepted bits differing %0d %0d %0d %0d %0d %0d %0d %0d, %0d writes of IRQ_ENABLE with bits %h cleared",
+               excepted_reads[0], excepted_reads[1], excepted_reads[2], excepted_reads[3], excepted_reads[4],
+               excepted_reads[5], excepted_reads[6], excepted_reads[7], enable_cleared, enable_zero);
     if (!failed)
       $display("LOCKSTEP PASS seed %0d, %0d core cycles, %s, %0d back to back at n = 9, %0d shards abandoned by resets",
                seed, core_cycle, coverage_line, clean_chained, abandoned);

@@ -204,6 +204,14 @@ set bank_loads [get_pins -of_objects [get_nets -of_objects $bank_outputs] -filte
 set scene [sta::cmd_scene]
 set hold_buffers [get_cells -quiet hold*]
 set spares [get_cells -quiet spare_*]
+# spares that a metal-only change has put to use count with the design
+if { [info exists ::env(SPARES_USED)] && $::env(SPARES_USED) != "" } {
+  set channel [open $::env(SPARES_USED)]
+  set used [split [string trim [read $channel]] "\n"]
+  close $channel
+  set spares [lmap cell $spares { expr { [get_full_name $cell] in $used ? [continue] : $cell } }]
+  puts "POWER spares used by the change, counted with the design: [llength $used]"
+}
 
 # one window: activity from its dump, then the power of all cells, the banks and the standard cells in mW
 proc window_power {name vcd} {
