@@ -119,5 +119,37 @@ The re-spin of release 2.0 was reviewed in the same way, against the requirement
      - The limit is 250 ps; the nets over the repair's target are counted on release 1.1's extraction and their repair priced with the spares and the early branch before the first full run; the specification states the priced aims.
      - the count (39 nets over 220 ps, 13 over 250) and the price (136 buffers, 29 um2, 0.027 mW), release 1.1's power by unit and group with every recovery priced (runs/release_2_0.rst), the aims in the specification, the power check's bars seen to fail on release 1.1, and the fold's full run at 221.4 ps of worst slew; in release 2.0's record run the worst slew was 228.1, 224.7 and 229.0 ps at SS, TT and FF, and without the spares idle power 0.938 mW (aim 1.5), full load 40.714 mW (aim 42.8) and cell area 9,716.3 um2 (aim 9,879.8)
 
+Release 2.1
+-----------
+
+The metal-only change of release 2.1 (the START interrupt, made on release 2.0's spare cells) was reviewed in the same way, against the requirements, the register block and the start handshake, the spare table, the post-route ECO stage, release 1.1's ECO flow and records, and the constraints, before work on it began.
+The register semantics hold: the core's acknowledge is high at exactly one cfg_clk edge while the request is pending, and ROUNDS is taken with the start, so a write made from the new interrupt cannot race it.
+The findings are about how the change is built, routed and timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the edits in ECO_EDITS, flow/eco.tcl starts from the route before release 2.0's own ECO stage, runs useful skew, flavour swaps and sizing, and routes every net from its guides, so every mask from M1 to M7 changes, and since ECO_EDITS is in the stage's stamp, the same build overwrites release 2.0's final database.
+     - serious
+     - The change is made in the eco/ build on release 2.0's routed and repaired database (results/11_eco.odb), which stays as it is, and the base's stages, stamps and ECO_EDITS do not change; a timing step that fails on any miss stands in for the repair stage, and a miss is mended with spares and rewiring only.
+     - the base's digest (eco/base_digest.txt, make eco-base), compared before the change is applied; sign-off's frozen check against release 2.0's final database from the same build, with 0 cells added, removed, resized or moved and the base layers kept; the timing step (make eco-timing), which met every mode and corner without a repair (runs/release_2_1.rst)
+   * - E2
+     - Release 1.1's held-wire route opened 161 held nets over new pins' access points or near new cells and 76 more at corner spacing, which the router does not check against held wiring, and the DRC deck judges 97 of 484 windows a draw, so a corner marker of the change can go unseen.
+     - serious
+     - nets_rerouted is bounded by the route's own list, the edited nets and each opened held net with its reason, and every window that the change touches is judged by a draw before the release.
+     - the route's report (reports/12_route.txt), whose opened nets and reasons runs/release_2_1.rst lists, sign-off's goal on nets_rerouted, and make eco-drc-draws with eco/drc_touched.py, which counts the touched windows judged
+   * - E3
+     - Release 2.0's call took 3 h 15 min with its sign-off and own checks, release 1.1's ECO steps other than the route about 75 minutes, and a held-wire pass 7 to 18 minutes whatever its size, so a call like release 1.1's takes about 5 h 40 min.
+     - serious
+     - The base is built and shown equal to release 2.0's by its digest, not signed off again, and the route reads only the cells and wiring within a bounded region around the routed nets, with a pass limit.
+     - the step times of the record run and the release call's total (runs/release_2_1.rst); the route cut to the region took two passes and about 6 minutes on the development build
+
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

@@ -825,3 +825,7 @@ The outline stays as it is, and the cells that the change does not reach keep th
 Release 2.0 takes release 1.1's change into the RTL (commit 13bddcd), so its function is release 1.1's cycle for cycle and the ID register reads 0x5CE00101.
 The outline, the pins and the banks' places and orientations stay as release 1.0's, and the pins are placed from a table taken from release 1.0's routed database (flow/pins.csv).
 Every later change of the RTL is run against a generated copy of release 1.1's RTL in a lockstep testbench (checks/lockstep), which compares every output port in every core_clk cycle at every n.
+
+Release 2.1 adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and reads 0x5CE00102 from ID, as described in surfbird-sce interface.
+It is a metal-only change on release 2.0's routed block: rtl/, tb/ and model/ stay release 2.0's, the change is a patch in eco/ that make applies to a copy, and its logic is made of release 2.0's spare cells, rewired in the metal layers, with no cell added, removed, moved or resized.
+The lockstep testbench runs the patched RTL against release 2.0's with IRQ_ENABLE.START held at 0 and compares every output in every cycle, except the read data of ID and bit 2 of the read data of IRQ_STATUS and IRQ_ENABLE.

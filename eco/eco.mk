@@ -209,12 +209,21 @@ ECO_FINAL = $(ECO_RESULTS)/final.odb
 ECO_USED = $(ECO_RESULTS)/12_used_spares.txt
 ECO_SIGNOFF_FLAGS ?=
 
-.PHONY: eco-signoff
+.PHONY: eco-signoff eco-checks
 eco-signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) eco-handoff eco-image eco-layers || { echo "eco-signoff: the change's build failed, so nothing is signed off"; exit 1; }; \
+	$(MAKE) eco-checks > build/signoff/eco_checks.log 2>&1 & checks=$$!; \
 	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out build/signoff/sce_eco || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff/eco_checks.log; \
+	exit $$status
+
+# The own checks, beside the sign-off command, since none reads what it writes. Each runs even when an
+# earlier one fails, and the target fails if any did.
+eco-checks:
+	@status=0; \
 	ODB=$(ECO_FINAL) CHAINS=$(REPORTS)/scan_chains.txt checks/scan_shift/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/xprop/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/latency/run.sh || status=1; \
@@ -226,6 +235,7 @@ eco-signoff:
 	python3 flow/compare_pins.py flow/pins.csv $(ECO_FINAL) || status=1; \
 	python3 flow/compare_pins.py flow/pins.csv $(ECO_VIEWS)/sce.lef || status=1; \
 	$(MAKE) eco-lockstep || status=1; \
+	echo "eco-checks: $$([ $$status -eq 0 ] && echo every own check passed || echo an own check failed)"; \
 	exit $$status
 
 # the changed block with the used spares marked

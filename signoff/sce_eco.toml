@@ -70,8 +70,10 @@ mode = "func"
 start = "build/flow/results/final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-# The change only rewires spare cells, so no cell is added, removed, resized or moved. It reroutes the edited
-# nets and the held nets that its route opened, each listed with its reason in the route's report.
+# The change only rewires spare cells, so no cell is added, removed, resized or moved. It reroutes the nets
+# of the route's own list (reports/12_route.txt): the 48 nets whose pins the edits change, 21 of them new,
+# and 4 held nets that the route opened, one over a used spare's access places and three at corner spacing
+# from a routed wire.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -90,7 +92,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 52
 
 # The specification's area aim: standard cells without the spares at most release 1.1's 9,879.8 um2. Sign-off's
 # figure counts the 858 spare cells and ties too, 86.9 um2 by flow/spares.tcl's table, which check_placed holds.
