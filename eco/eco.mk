@@ -243,12 +243,13 @@ eco-checks:
 eco-image: $(ECO_REPORTS)/eco_final.png
 
 $(ECO_REPORTS)/eco_final.png: $(ECO_FINAL) $(ECO_USED) eco/image.tcl
-	rm -f $@
+	rm -f $@ $(ECO_REPORTS)/eco_region.png
 	env $(COMMON_SETTINGS) RESULTS=$(ECO_RESULTS) ECO_MARK_CELLS=$(ECO_USED) ECO_IMAGE=$@ \
+	  ECO_MARK_NETS=$(ECO_RESULTS)/12_routed_route/route_nets.txt ECO_IMAGE_REGION=$(ECO_REPORTS)/eco_region.png \
 	  PLATFORM_SETTINGS=$(BUILD)/platform.tcl QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui eco/image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
-	grep "^cells marked" $(ECO_LOGS)/eco_image.log
-	test -s $@
+	grep "^cells marked\|^nets marked" $(ECO_LOGS)/eco_image.log
+	test -s $@ -a -s $(ECO_REPORTS)/eco_region.png
 
 # the layers whose shapes differ between release 2.0's GDS and the changed block's, an XOR a layer: the masks
 # that the change needs

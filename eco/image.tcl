@@ -30,4 +30,41 @@ set die [$block getDieArea]
 save_image -resolution 0.2 \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   [file normalize $::env(ECO_IMAGE)]
+
+# the region of the change, with the rerouted nets highlighted over M1 to M4
+set x1 1e9
+set y1 1e9
+set x2 -1e9
+set y2 -1e9
+foreach name $names {
+  set box [[$block findInst $name] getBBox]
+  set x1 [expr { min($x1, [ord::dbu_to_microns [$box xMin]]) }]
+  set y1 [expr { min($y1, [ord::dbu_to_microns [$box yMin]]) }]
+  set x2 [expr { max($x2, [ord::dbu_to_microns [$box xMax]]) }]
+  set y2 [expr { max($y2, [ord::dbu_to_microns [$box yMax]]) }]
+}
+set channel [open $::env(ECO_MARK_NETS)]
+set nets 0
+foreach line [split [string trim [read $channel]] "\n"] {
+  set name [lindex $line 0]
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    error "no net $name to mark"
+  }
+  incr nets [select -type Net -name [string map {[ \\[ ] \\] * \\* ? \\?} [string map {\\ {}} $name]] -highlight 1]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr { min($x1, [ord::dbu_to_microns [$box xMin]]) }]
+    set y1 [expr { min($y1, [ord::dbu_to_microns [$box yMin]]) }]
+    set x2 [expr { max($x2, [ord::dbu_to_microns [$box xMax]]) }]
+    set y2 [expr { max($y2, [ord::dbu_to_microns [$box yMax]]) }]
+  }
+}
+close $channel
+puts "nets marked: $nets"
+foreach layer { M2 M3 M4 } {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+save_image -resolution 0.02 -area [list [expr { $x1 - 2 }] [expr { $y1 - 2 }] [expr { $x2 + 2 }] [expr { $y2 + 2 }]] \
+  [file normalize $::env(ECO_IMAGE_REGION)]
 exit
