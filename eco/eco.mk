@@ -213,7 +213,7 @@ ECO_SIGNOFF_FLAGS ?=
 eco-signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) eco-handoff eco-image eco-layers || { echo "eco-signoff: the change's build failed, so nothing is signed off"; exit 1; }; \
+	$(MAKE) eco-synth eco-handoff eco-image eco-layers || { echo "eco-signoff: the change's build failed, so nothing is signed off"; exit 1; }; \
 	$(MAKE) eco-checks > build/signoff/eco_checks.log 2>&1 & checks=$$!; \
 	$(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out build/signoff/sce_eco || status=1; \
 	wait $$checks || status=1; \
