@@ -207,3 +207,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows; 303 of 484 with 16 seeded draws of the same layout), router rules 0; SIGNOFF PASS, record passed; --release SIGNOFF PASS; every figure the record run's, GDS equal by strmcmp
      - 9,716 cells without the spares, 87 spares, 11,236 banks
      - release_2_0.rst
+   * - release 2.1 record run (metal-only change, make signoff SIGNOFF_FLAGS=--record)
+     - ba75f92
+     - sign-off of the changed block
+     - +3.5 (TT +117.3, FF +179.4)
+     - 0
+     - +8.0 (TT +7.2, FF +4.4)
+     - 0
+     - 0 (97 of 484 windows, 1 of the 23 that the change touches), router rules 0; SIGNOFF PASS sce_eco 29 passed, frozen 0 cells added, removed, resized or moved, 50 nets rerouted
+     - 9,803 by Liberty with the spares, 23 of them used
+     - release_2_1.rst

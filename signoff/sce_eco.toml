@@ -73,7 +73,7 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 # The change only rewires spare cells, so no cell is added, removed, resized or moved. It reroutes the nets
 # of the route's own list (reports/12_route.txt): the 48 nets whose pins the edits change, 21 of them new,
 # and 4 held nets that the route opened, one over a used spare's access places and three at corner spacing
-# from a routed wire.
+# from a routed wire. Sign-off counted 50 of them rerouted in the record run.
 [[goal]]
 figure = "cells_added"
 max = 0

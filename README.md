@@ -4,19 +4,37 @@ surfbird-sce is one sumcheck round engine of a zero-knowledge proof accelerator.
 It runs the nine rounds of the sumcheck protocol over GF(2^128) for a product of four multilinear tables of 512 elements, sending four values per round and the four folded values at the end.
 The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps at SS) with about 60,000 cells and eight fakeram_256x128 banks.
 
-<img src="doc/images/sce_spares.png" width="320" alt="routed block of release 2.0 with its spare cells marked: banks in the four corners, the logic between them, 49 groups of spares on a grid">
+<img src="doc/images/sce_2_1_region.png" width="320" alt="the register block's corner of release 2.1: the 52 rerouted nets highlighted over M1 to M4, the used spares between them">
 
-The routed block of release 2.0's record run with its spare cells marked (doc/images/sce_spares.png, drawn by flow/spares_image.tcl; runs/release_2_0.rst).
+The region of release 2.1's change in its record run, with the 52 rerouted nets highlighted over M1 to M4 and the 23 used spares marked (doc/images/sce_2_1_region.png, drawn by eco/image.tcl; the whole die is doc/images/sce_2_1.png; runs/release_2_1.rst).
+Release 2.0's routed block with its spare cells marked is doc/images/sce_spares.png (runs/release_2_0.rst).
 Each factor's two banks stand in one corner and face each other across a 10 um channel that holds the factor's read registers, extrapolator and fold.
 Release 1.0's routed block is doc/images/sce_routed.png (runs/release_1_0.rst, commit b6da4d9), and its placed block with the units coloured doc/images/sce_placed.png (runs/place_trial.rst).
 
 ## Status
 
-Release 2.0 is commit df87bf8, and it is the release; release 1.1 is commit 0f708d2 and release 1.0 commit b6da4d9.
-Release 2.0 is a re-spin with release 1.1's function, the same outline, pins and banks, 711 spare cells and 147 ties, a slew limit of 250 ps and power recovered.
-Its release run, `make signoff` in one call on a clean checkout of df87bf8 with an empty build folder, ended in SIGNOFF PASS (sce: 29 passed, record among them; frozen, antenna, rebuilt, levels and faults with nothing to judge), with every own check passing and make exiting 0 after 11,691 s, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS with nothing open (runs/release_2_0.rst, The release run).
-Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on afbb338's stages with the ECO stage of 26ff445, whose flow differs from df87bf8's only in the tree stage's list of stamped files (flow/scan.tcl, added in 59d23e4), and runs/signoff.csv holds them; the release run gave every sign-off figure again but a simulation's run time, and a GDS that KLayout's strmcmp finds equal.
-Every figure in this section is that record run's unless it names another.
+Release 2.1 adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2, ID 0x5CE00102) in the metal layers of release 2.0's layout, on its spare cells: 21 logic spares and 2 spare flip-flops rewired, no cell added, removed, moved or resized, and seven masks changed (M1 to M4 and V1 to V3).
+rtl/, tb/ and model/ are release 2.0's, and the change is eco/start_irq.patch, applied by make to a copy, with its own sign-off configuration (signoff/sce_eco.toml).
+Its record run, `make signoff SIGNOFF_FLAGS=--record` on ba75f92 with release 2.0's base stages taken from the development build, ended in SIGNOFF PASS (sce_eco: 29 passed, frozen and goals among them) with every own check passing, in 3,115 s, and runs/signoff.csv holds its figures (runs/release_2_1.rst).
+Release 2.0 (commit df87bf8) is the release until release 2.1's release run, one `make signoff` from a clean checkout with an empty build folder and then `signoff run signoff/sce_eco.toml --release`, has passed; release 1.1 is commit 0f708d2 and release 1.0 commit b6da4d9.
+
+Release 2.1 changes these figures of release 2.0 (record runs of both, sign-off unless named):
+
+| figure | release 2.0 | release 2.1 |
+|---|---|---|
+| func setup at SS, TT, FF | +3.4, +119.2, +179.5 ps | +3.5, +117.3, +179.4 ps (the port budgets' reference register moved; runs/release_2_1.rst) |
+| hold at SS, TT, FF | +8.0, +7.1, +4.4 ps | +8.0, +7.2, +4.4 ps |
+| shift setup at SS | +870.9 ps | +870.8 ps |
+| cells by Liberty, design and spares | 9,803.1 um2 | 9,803.1 um2, 23 spares now design cells |
+| idle and full load without the spares (checks/power) | 0.938, 40.714 mW | 0.941, 40.722 mW |
+| workload power | 71.94 mW | 71.95 mW |
+| clock-pin slew at TT | 42.5 ps | 43.9 ps |
+| frozen | - | 0 cells added, removed, resized or moved; 50 nets rerouted, goal at most 52 |
+| DRC windows touched by the change, judged clean | - | 5 of 23 so far (sign-off's draw and seeds 2 and 5) |
+
+Release 2.0's release run, `make signoff` in one call on a clean checkout of df87bf8 with an empty build folder, ended in SIGNOFF PASS (sce: 29 passed, record among them; frozen, antenna, rebuilt, levels and faults with nothing to judge), with every own check passing and make exiting 0 after 11,691 s, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS with nothing open (runs/release_2_0.rst, The release run).
+Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on afbb338's stages with the ECO stage of 26ff445, whose flow differs from df87bf8's only in the tree stage's list of stamped files (flow/scan.tcl, added in 59d23e4); the release run gave every sign-off figure again but a simulation's run time, and a GDS that KLayout's strmcmp finds equal.
+The table below is release 2.0's record run unless a row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,9 +64,11 @@ Every figure in this section is that record run's unless it names another.
 
 runs/release_2_0.rst compares release 1.1 with release 2.0 figure by figure and says why each worse figure got worse: func setup at SS (+24.6 to +3.4 ps) from the ld_valid path into the loader gate's enable, port skew at SS (32.8 to 39.7 ps) and shift setup from the control registers' ungated branch, which sits about 30 ps before the mean at SS, and the clock-pin slew (31.7 to 42.5 ps) from the datapath leaves sized down to BUFx4, which saved 2 mW of clock power.
 
-Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, now for release 2.0), the own checks, sign-off, releases 1.0, 1.1 and 2.0, release 1.1's fold into the RTL, bench and model, and release 2.0's pins from release 1.0's table, slew limit, spare cells (doc/spares.rst), power aims, record run and release run.
+Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, for releases 2.0 and 2.1), the own checks, sign-off, releases 1.0, 1.1 and 2.0, release 1.1's fold into the RTL, bench and model, release 2.0's pins from release 1.0's table, slew limit, spare cells, power aims, record run and release run, and release 2.1's change, bench and model patch, lockstep against release 2.0, metal-only flow and record run.
 
-Open in release 2.0, none of which fails a check:
+Open in release 2.1: its release run; 18 of the 23 DRC windows that the change touches have not yet been judged by a draw; sign-off's mutants do not reach the new logic, and one hand-made mutant there (START raised on the acknowledge alone) survives, argued unreachable.
+
+Open in release 2.0, none of which fails a check, and none of which release 2.1 changes:
 the aim of at most 255 port-fed hold buffers, missed at 1,813, since no input port register is clocked early: with the budgets' minimum input delay of 0 at the mean, the derate alone takes more hold than the window lets the clock give back, and the trials are in runs/release_2_0.rst;
 the ld_valid cone's gate enable (u_loader/_1132_/ENA) holds +3.4 ps at SS, under release 1.1's +24.6 ps that fault D1 of the design review asks to keep, and the ECO stage's useful skew takes only registers;
 the ungated core_clk tree's thirteen BUFx12 latency stages are not sized down (about 0.26 mW);
@@ -57,11 +77,12 @@ hold is thin on a few paths (+4.4 ps at FF into a bank's write data, +7.1 ps at 
 the IR drop's rise from 0.90% to 0.97% is not traced;
 the lockstep bench starts both releases from one power-up state and leaves scan undriven.
 
-Release 1.1's change is folded into rtl/, tb/ and model/, where it was a patch applied to a copy (eco/rounds.patch at 0f708d2), and the ID register keeps release 1.1's value (0x5CE00101).
+Release 1.1's change is folded into rtl/, tb/ and model/, where it was a patch applied to a copy (eco/rounds.patch at 0f708d2), and the ID register of release 2.0 keeps release 1.1's value (0x5CE00101).
 tb/sce_tb.sv, tb/fakeram_256x128.v and tests/cases/ are release 1.1's bench, the bank's plain-write model and the bench's cases, and they are locked, so the bench is not edited; a weakness found in it goes into tb/pending, which has no row, since the one mutant that survives is argued to be equivalent (runs/release_2_0.rst).
 ref/release_1_1/ holds a generated copy of release 1.1's RTL (ref/generate.sh), against which the lockstep bench (checks/lockstep) runs rtl/ through the workload and at every n, comparing every output in every cycle, and ref/release_1_0/ holds release 1.0's model for the model's tests.
 The pins come from flow/pins.csv, a table generated from release 1.0's routed database (flow/pins_table.tcl), and flow/compare_pins.py compares a database or an abstract with it.
 
+Release 2.0 is built and signed off by `make signoff` on a clean checkout of df87bf8, or by `make base-signoff` here, which runs release 2.0's own sign-off on the base build.
 Releases 1.0 and 1.1 are built at their own commits: `make signoff` on a clean checkout of b6da4d9 builds and signs off release 1.0, and on one of 0f708d2 it builds release 1.0 and then release 1.1's ECO on release 1.0's routed database (`make eco-signoff` alone, on a build that holds release 1.0's).
 Their sign-off there now fails the lock check on the bench alone, because both commits hold release 1.0's bench at tb/sce_tb.sv and were signed off before release 1.1's bench was locked.
 Release 1.1's release run ended in SIGNOFF PASS for both configurations (sce: 29 passed; sce_eco: 30 passed) and `signoff run signoff/sce_eco.toml --release` passed (runs/release_1_1.rst); release 1.0's release run ended in SIGNOFF PASS and its `--release` run too (runs/release_1_0.rst).
@@ -77,18 +98,17 @@ The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the
 ## Use
 
 `make ci` is the test command.
-It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement, `signoff run --early` on the placed database, flow/check_placed.tcl, the pins of the placed database against flow/pins.csv, the model's tests (`python3 -m pytest -q model`), and the lockstep bench of release 1.1's RTL against rtl/ (`make lockstep`), then once with a planted one-cycle difference, which must fail (`make lockstep-plant`).
-`make` builds the final database and gathers the hand-off views (GDS, LEF, Liberty and SPEF per corner, the netlist, and the SDC of each mode, as written and resolved at each corner) in build/flow/handoff/, reads each once with the tool that the top uses on it, and records what was read in build/flow/handoff/read_views.txt. Each stage is redone only when the content of its inputs changes.
-`make signoff` rebuilds everything from a clean checkout, runs the whole sign-off and the own checks (scan shift, four-state outputs, latency, idle power ratio and the power aims, clock-tree slew, SLVT share, placement targets and spares, pins and banks against flow/pins.csv, the lockstep bench), writes the reports of the estimates against the extraction (`make correlation`), of the hold buffers by cause (`make hold-buffers`) and of the input port registers' clock offsets and slacks (`make port-groups`, reports/port_groups.txt), draws the routed block with the spare cells marked (reports/final_spares.png), and fails if any of them does.
-The post-route ECO stage (flow/eco.tcl) runs on every build: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, which leave the wires alone, then by useful skew (a buffer in front of the clock pin of a register that misses setup, where the paths that it launches and the hold at its inputs have room, and which is no reference of the port budgets), by buffers and sizes, and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
+It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement, `signoff run --early` on the placed database, flow/check_placed.tcl, the pins of the placed database against flow/pins.csv, the model's tests (`python3 -m pytest -q model`), the same function sign-off and model tests on release 2.1's patched copy (`make eco-ci`), and the lockstep benches of release 1.1's RTL against rtl/ (`make lockstep`) and of rtl/ against release 2.1's patched RTL (`make eco-lockstep`), each then once with planted differences, which must fail (`make lockstep-plant`, `make eco-lockstep-plant`).
+`make` builds release 2.0's final database and gathers its hand-off views (GDS, LEF, Liberty and SPEF per corner, the netlist, and the SDC of each mode, as written and resolved at each corner) in build/flow/handoff/, reads each once with the tool that the top uses on it, and records what was read in build/flow/handoff/read_views.txt. Each stage is redone only when the content of its inputs changes.
+`make signoff` is release 2.1's call: it builds release 2.0's layout from a clean checkout, compares it with its committed digest, makes the change in metal on it and signs the changed block off with its own checks (below).
+`make base-signoff` signs off release 2.0 on the base build as df87bf8 does: the whole sign-off and the own checks (scan shift, four-state outputs, latency, idle power ratio and the power aims, clock-tree slew, SLVT share, placement targets and spares, pins and banks against flow/pins.csv, the lockstep bench), the reports of the estimates against the extraction (`make correlation`), of the hold buffers by cause (`make hold-buffers`) and of the input port registers' clock offsets and slacks (`make port-groups`), and the routed block with the spare cells marked (reports/final_spares.png).
+The post-route ECO stage (flow/eco.tcl) runs on every build of the base: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, then by useful skew, by buffers and sizes, and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
 `make drc-draws` runs further seeded draws of sign-off's DRC and counts the share of the die's windows that the draws judged (flow/drc_windows.py).
-A function or metal-only change goes through the same stage, with its edits listed in ECO_EDITS.
 In release 2.0's release run, on eight threads from an empty build folder, synthesis to detailed route took 68 min (detailed route 46 min, 30.0 GB), the ECO stage 55 min (its route of the whole block 44 min, 30.0 GB), and the final stage, views and their reading, reports and the sign-off command 47 min (the sign-off command 22 min); the own checks then took 24 min, 195 min in all. A detailed route needs 30 GB, so two routes, or a route beside a sign-off, do not fit a machine of 47 GB.
 
-The functional ECO flow of release 1.1 (eco/eco.mk) stays for the next change: `make eco-signoff ECO_PATCH=P ECO_CONFIG=C` applies the patch P to a copy of the sources in build/eco/src, synthesizes it, proves the patch of the routed netlist against it register by register, places the new cells on the routed and repaired database before fill (ECO_START, results/11_eco.odb by default), routes the changed nets with every other wire held, runs the base's own stage 11, final stage and views in build/eco/flow, and signs that off with the configuration C, whose [frozen] table eco/frozen.py writes from the patch.
-It stops when the ECO's build fails, so that no sign-off judges an older database, and `ECO_ROUTE_RESUME=N` starts a route that stopped at its pass limit again at pass N.
-`make eco-drc-draws` counts how many of the windows that the ECO changed seeded DRC draws judged (eco/drc_touched.py), and `make eco-compare-timing ECO_COMPARE_BASE=F` lists the slack at every endpoint and the clock arrival at every sink that moved between the base's sign-off folder F and the ECO's (eco/compare_timing.py).
-The flow has been run once, for release 1.1, and no change is pending for it.
+The metal-only change (eco/eco.mk) runs in build/eco: make applies eco/start_irq.patch to a copy of rtl/, tb/, model/ and the cases in build/eco/src and synthesizes it for sign-off's equiv (`make eco-synth`); compares release 2.0's routed and repaired database and its final database with eco/base_digest.txt (`make eco-base`); synthesizes the change's logic (eco/start_irq.v, bound to release 2.0's nets by eco/start_irq.tsv) on the spare cells' types and puts it on free spares (eco/spare_map.py), failing when the edits differ from the committed eco/start_irq_edits.tcl (`make eco-edits`); applies them as connections only (`make eco-apply`); routes the touched nets with every other wire held, in a region cut 10 um round them on M2 to M4 (`make eco-route`); times both modes at every corner and fails on any miss (`make eco-timing`); and runs the base's final stage, GDS and views in build/eco/flow.
+`make eco-signoff` then signs it off with signoff/sce_eco.toml, whose [frozen] table compares it with release 2.0's final database, runs the own checks beside the sign-off command, draws the change (`make eco-image`) and takes the XOR of the two GDS files layer by layer (`make eco-layers`, reports/12_layers.txt).
+`make eco-drc-draws` runs seeded DRC draws of the changed block and counts the windows that the change touched and the draws judged (eco/drc_touched.py), and `make eco-compare-timing ECO_COMPARE_BASE=F` lists the slack at every endpoint and the clock arrival at every sink that moved between the base's sign-off folder F and the change's (eco/compare_timing.py).
 
 | folder | contents |
 |---|---|
@@ -98,11 +118,11 @@ The flow has been run once, for release 1.1, and no change is pending for it.
 | constraints/ | the SDC of the func and shift modes |
 | flow/ | ORFS synthesis settings and the own Tcl stages to GDS |
 | checks/ | the project's own checks, the lockstep bench among them |
-| signoff/ | the sign-off configuration and the locked limits (a pending list only while something is open) |
-| eco/ | the functional ECO flow on a routed database, as used for release 1.1 |
-| ref/ | generated copies of release 1.1's RTL and release 1.0's model, the references of the lockstep bench and the model's tests |
+| signoff/ | the sign-off configurations of release 2.0 (sce.toml) and release 2.1 (sce_eco.toml), and the locked limits (a pending list only while something is open) |
+| eco/ | release 2.1's patch, change, bindings and edits, and the metal-only flow on release 2.0's routed database |
+| ref/ | generated copies of release 1.1's RTL and release 1.0's model, the references of the lockstep bench and the model's tests, and their generator, which also writes release 2.0's prefixed copy for the 2.1 lockstep in the build folder |
 | doc/ | specification, interface, design review and integration notes |
-| runs/ | the table of runs and a record of each run that decided something, release_2_0.rst for the re-spin |
+| runs/ | the table of runs and a record of each run that decided something, release_2_0.rst for the re-spin and release_2_1.rst for the metal-only change |
 
 ## Tools
 
