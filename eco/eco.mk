@@ -9,7 +9,7 @@ ECO = build/eco
 ECO_SRC = $(ECO)/src
 ECO_STAMPS = $(ECO)/stamps
 ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NUM_CORES)
-ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/* ref/*/*))
+ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/* ref/*/*.v ref/*/*.py))
 
 .PHONY: eco-src eco-ci eco-inputs
 
@@ -280,6 +280,18 @@ eco-drc-draws:
 eco-drc-windows:
 	$(or $(PYTHON_EXE),python3) eco/drc_touched.py $(ECO_RESULTS) $(ECO_DRC_DRAWS) > build/signoff/eco_drc_windows.txt
 	cat build/signoff/eco_drc_windows.txt
+
+# The flow's KLayout deck on every window that the change touched, in release 2.0's GDS and the changed
+# block's, failing on a marker that only the changed block has (eco/drc_windows_diff.py). It stands in for the
+# touched windows that no draw of sign-off's DRC judged; ECO_DRC_DIFF_FLAGS=--plant must fail.
+ECO_DRC_DIFF_FLAGS ?=
+
+.PHONY: eco-drc-diff
+eco-drc-diff:
+	$(or $(PYTHON_EXE),python3) eco/drc_windows_diff.py --before $(RESULTS)/final.gds --after $(ECO_RESULTS)/final.gds \
+	  --results $(ECO_RESULTS) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --work $(ECO_REPORTS)/drc_diff \
+	  $(ECO_DRC_DIFF_FLAGS) > build/signoff/eco_drc_diff.txt 2>&1 || { cat build/signoff/eco_drc_diff.txt; exit 1; }
+	cat build/signoff/eco_drc_diff.txt
 
 # Slack at every endpoint and clock arrival at every sink of the base's sign-off run against the ECO's, to
 # trace a figure that moved (eco/compare_timing.py).
