@@ -88,6 +88,8 @@ def parse_box(text):
 
 
 def run_deck(deck, gds, report, log):
+    # the deck writes its report relative to the layout's folder, so both paths go in absolute
+    gds, report = os.path.abspath(gds), os.path.abspath(report)
     with open(log, "w") as handle:
         result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"],
                                 stdout=handle, stderr=subprocess.STDOUT)
