@@ -144,12 +144,12 @@ The findings are about how the change is built, routed and timed.
      - Release 1.1's held-wire route opened 161 held nets over new pins' access points or near new cells and 76 more at corner spacing, which the router does not check against held wiring, and the DRC deck judges 97 of 484 windows a draw, so a corner marker of the change can go unseen.
      - serious
      - nets_rerouted is bounded by the route's own list, the edited nets and each opened held net with its reason, and every window that the change touches is judged by a draw before the release.
-     - the route's report (reports/12_route.txt), whose opened nets and reasons runs/release_2_1.rst lists, sign-off's goal on nets_rerouted, and make eco-drc-draws with eco/drc_touched.py, which counts the touched windows judged
+     - the route's report (reports/12_route.txt), whose opened nets and reasons runs/release_2_1.rst lists, sign-off's goal on nets_rerouted, and make eco-drc-draws with eco/drc_touched.py, which counts the touched windows judged; sign-off's draws do not reach every touched window, which stays open in signoff/pending with a 'tool:' reason, and make eco-drc-diff, the flow's KLayout deck on all 23 touched windows of both GDS files, stands in for them (runs/release_2_1.rst, Frozen and DRC)
    * - E3
      - Release 2.0's call took 3 h 15 min with its sign-off and own checks, release 1.1's ECO steps other than the route about 75 minutes, and a held-wire pass 7 to 18 minutes whatever its size, so a call like release 1.1's takes about 5 h 40 min.
      - serious
      - The base is built and shown equal to release 2.0's by its digest, not signed off again, and the route reads only the cells and wiring within a bounded region around the routed nets, with a pass limit.
-     - the step times of the record run and the release call's total (runs/release_2_1.rst); the route cut to the region took two passes and about 6 minutes on the development build
+     - the step times of the record run and of the release run, whose call took 12,075 s in all with the change's steps in 18 minutes and its route in 427 s (runs/release_2_1.rst)
 
 The other runs of tb/sce_tb.sv are not tied to one finding.
 ``+test=axi`` covers the register map and the AXI collisions, ``+test=stall`` covers gaps in the load and back-pressure on the result port, and ``+test=random +seed=N`` runs shards with random data, gaps and stalls.

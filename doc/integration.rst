@@ -8,7 +8,7 @@ The ports and registers are specified in surfbird-sce interface, and the design 
 These notes describe release 2.0, a re-spin with release 1.1's function (the ROUNDS register added to release 1.0), the same outline, pins and banks, spare cells and a slew limit of 250 ps.
 Release 2.0 is commit df87bf8. Its figures come from its record run, which its release run gave again figure for figure (runs/release_2_0.rst); those of releases 1.0 and 1.1 are in the notes at their commits, b6da4d9 and 0f708d2.
 
-Release 2.1 adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and reads 0x5CE00102 from ID, made in the metal layers of release 2.0's layout on its spare cells.
+Release 2.1, commit e3cba15, adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and reads 0x5CE00102 from ID, made in the metal layers of release 2.0's layout on its spare cells; its figures come from its record run, which its release run gave again (runs/release_2_1.rst).
 Its pins, outline, abstract, clock trees and placement are release 2.0's, so a top built with release 2.0 takes it by its GDS and timing views alone, and the figures below hold for it except where runs/release_2_1.rst gives another.
 With IRQ_ENABLE.START at 0 it behaves as release 2.0 on every port in every cycle, except for the read data of ID and bit 2 of the read data of IRQ_STATUS and IRQ_ENABLE.
 

@@ -266,8 +266,8 @@ $(ECO_REPORTS)/12_layers.txt: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds eco/
 # Further draws of sign-off's DRC windows on the ECO's layout, one folder a seed, and how many of the windows
 # that the ECO changed (its routed wires and the patch's cells) the sign-off run and these draws judged.
 # A seed draws the same windows on release 2.0's layout and on the changed block's (seen at seeds 2, 5, 7 and
-# 11), so the seeds are those whose draws of release 2.0's layout reached a touched window: 2, 5, 7 and 11 of
-# seeds 1 to 16, and 17 to 23 and 27, whose window lists were not kept.
+# 11), so the seeds are 2, 5, 7 and 11, those of seeds 1 to 16 whose draws of release 2.0's layout reached a
+# touched window that no earlier draw had, and 17 to 23 and 27, whose window lists were not kept.
 ECO_DRC_SEEDS = 2 5 7 11 17 18 19 20 21 22 23 27
 ECO_DRC_DRAWS = build/signoff/sce_eco/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
 

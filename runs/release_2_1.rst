@@ -250,19 +250,39 @@ The route's list has 52 nets, 21 of them new; sign-off counts 50 nets rerouted.
 The change touches 23 of the die's 484 DRC windows (old and new wires of the 52 routed nets, and the 23 used spares), by eco/drc_touched.py.
 Sign-off's own draw judges 1 of them.
 Seeded draws of the same layout (make eco-drc-draws, run on the development build, whose GDS KLayout's strmcmp finds equal to the record run's) add the windows that they judge.
-The draws' windows do not depend on the change: sign-off's draw picked the same 97 windows on release 2.0's layout and on this one, and seeds 2 and 5 judged the same touched windows on both.
-Release 2.0's draws (seeds 1 to 16) reached 8 of the 23 touched windows, since the windows by the South edge, where the change lies, are seldom drawn.
+The draws' windows do not depend on the change: sign-off's draw and seeds 2, 5, 7 and 11 picked the same 97 windows each on release 2.0's layout and on this one.
+So the seeds run (ECO_DRC_SEEDS in eco/eco.mk) are 2, 5, 7 and 11, the seeds of 1 to 16 whose draws of release 2.0's layout (the record run of release 2.0 kept their window lists) reached a touched window that no earlier draw had, and 17 to 23 and 27, whose lists were not kept.
+Each draw ran on three threads in about 20 minutes and passed (3 of 3 items).
 
-.. list-table:: touched windows judged, all clean (build/signoff/eco_drc_windows.txt)
+.. list-table:: touched windows judged by sign-off's DRC, all clean (build/signoff/eco_drc_windows.txt)
    :header-rows: 1
 
    * - draws
      - touched windows judged
    * - sign-off's draw
      - 1 of 23
-   * - and seeds 2 and 5
-     - 5 of 23
+   * - and seeds 2, 5, 7 and 11
+     - 8 of 23
+   * - and seeds 17 to 23 and 27
+     - 10 of 23 (seeds 18 and 19 add one each)
 
+The map of make eco-drc-windows, the die's six southmost rows of windows (the rows above hold no touched window), # touched and judged, o touched and never judged, + judged only::
+
+  ..+..+++++#++++++.++..
+  ++++.+++++o#++.++..++.
+  ..+..++...##+++++..+..
+  +.+..+..oooooo.+..+++.
+  .++..+++#o#ooo.....++.
+  ..+..+..####oo+.......
+
+The 13 windows never drawn are (10, 4), (8 to 13, 2), (9, 1), (11 to 13, 1), (12, 0) and (13, 0), counting columns from the West and rows from the South.
+Release 2.0's 25 draws (sign-off's, seeds 1 to 23 and 27, its record's count map) drew one of these 13 windows once and the others never, so further seeds would seldom add one, at about 20 minutes a draw, and sign-off has no way to name a window.
+That is written in signoff/pending as a row of the project's own with a 'tool:' reason, and make eco-drc-diff stands in.
+
+make eco-drc-diff (eco/drc_windows_diff.py) clips each of the 23 touched windows, with a border of 1 um, from release 2.0's GDS and the changed block's, runs the flow's KLayout deck (the ASAP7 platform's asap7.lydrc) on each clip, and fails on a marker in the window that only the changed block has, of any rule, those that sign-off does not judge included.
+On the development build it found 0 new markers in all 23 windows (97 to 170 markers in each window of both GDS files, the same set in each), in 1,982 s on one thread.
+With ECO_DRC_DIFF_FLAGS=--plant, an M2 rectangle 10 nm wide put in the first window's clip, the same script failed with one new M2.W.1 marker (run with --only 10,2 in 100 s).
+It is not sign-off's check: it reads the clips with the deck alone, not the database, and a marker that the change moves within a window counts as new.
 
 Sign-off and own checks
 -----------------------
@@ -321,7 +341,14 @@ The model gains a register block with the three releases' ID and the START bits,
 
 Sign-off's mutants on the patched RTL caught 30 of 30 and 19 of 20 in control, with release 2.0's one survivor (sce_seq.v:81, argued equivalent in runs/release_2_0.rst); no mutant of the default draw lands in the new logic.
 Eight mutants of the new logic, made by hand and run outside sign-off, were caught but one: START raised on the acknowledge alone, which the bench cannot tell apart because the acknowledge is high only while a request is pending.
-Another draw of sign-off's mutants (--seed 3) left four survivors in release 2.0's fold and sequencer, which were not analysed.
+Another draw of sign-off's mutants (--seed 3, on the development build) caught 30 of 30 and 16 of 20 in control, and left four survivors in release 2.0's fold and sequencer, none in the new logic.
+Two of them are argued equivalent here, by reading the RTL, not by a proof:
+
+- sce_fold.v:31, the fold's shift inverted for low_second alone: fold_shift is high only on odd fold steps and fold_update only on even ones, so shift and update edges alternate, and low_second, copied from low_first on the edge after each shift in place of the next shift edge, holds the same value at every update edge, the first (step 7) and the last included; low_second feeds nothing else.
+- sce_seq.v:82, fold_update_next with the parity term removed: folded_register is also written on the even edges of the fold window, but each bank write samples it on an even edge, before that extra write takes effect, and the odd edge after it writes the right value again; the last fold of a shard has one pair, where the window holds the one step 6 either way, so the folded values at the result port are the same.
+
+The other two, sce_seq.v:167 (evaluate_active stuck at 1) and sce_seq.v:199 (evaluate_sum stuck at 1 in the logic of accumulate), were not analysed.
+Release 2.0's bench is locked, so a test for either would go into a later bench; they stay listed here as a weakness found by a probe.
 
 
 The lockstep bench
@@ -379,10 +406,43 @@ Step times
 Release 2.0's release run built its base in 123 minutes to the end of its ECO stage (synthesis to detailed route 68, ECO stage 55), and its final database and GDS take a few minutes more, so the release call of release 2.1 is budgeted at about 3 h 15 min on eight threads, under the five hours that the plan allows.
 
 
+The release run
+---------------
+
+The release run cloned e3cba15 into an empty folder with an empty build folder and an empty HOME, ran `make signoff` in one call on eight threads, and then `signoff run signoff/sce_eco.toml --release -j 8` on the same build.
+make signoff built release 2.0's layout from synthesis, matched eco/base_digest.txt, made the change and ended in SIGNOFF PASS (sce_eco: 30 passed, frozen 7 of 7, goals 9 of 9 and record 38 of 38 among them; antenna, rebuilt, levels and faults with nothing to judge) with every own check passing and make exiting 0 after 12,075 s (peak 29.6 GB).
+The --release run ended in SIGNOFF PASS (30 passed) in 1,130 s.
+Every sign-off figure equals the record run's (func setup +3.5 ps at SS, hold +4.4 ps at FF, 71.95 mW on the workload, 9,803.1 um2 of cells), since the record check compares each with runs/signoff.csv, and the changed block's GDS equals the record run's by KLayout's strmcmp.
+Seeded DRC draws on the development build ran beside the first hour of the run, on six of the machine's 15 threads.
+
+.. list-table:: the release run's steps, on eight threads
+   :header-rows: 1
+
+   * - step
+     - time
+   * - release 2.0's base, synthesis to its final database (detailed route 2,813 s, ECO stage 3,174 s)
+     - 2 h 24 min
+   * - the change: digest, edits, route (427 s), timing step, final stage and GDS
+     - 18 min
+   * - views and their reading, pictures, GDS XOR
+     - 20 min
+   * - sign-off command, own checks beside it
+     - 20 min
+   * - make signoff in all
+     - 12,075 s (3 h 21 min)
+   * - signoff run --release
+     - 1,130 s
+
+The call took 3 h 21 min against the budget of about 3 h 15 min and the five hours that the plan allows; the base's two whole-block routes took 100 minutes of it.
+An earlier release run on ecd3acb passed in the same way (make signoff 10,865 s, --release 1,102 s, GDS equal by strmcmp), but CI failed on that commit in make eco-ci, whose source stamp hashed every entry under ref/ and stopped on ref/release_1_0/__pycache__, so the release is e3cba15, which hashes ref/'s Verilog and Python files alone.
+Between the record run's commit ba75f92 and e3cba15 the build of make signoff differs only in that stamp; the rest is make targets outside make signoff (eco-drc-diff, the seeds of eco-drc-draws), a comment of signoff/sce_eco.toml, signoff/pending and the records.
+
+
 Left open
 ---------
 
 Release 2.0's open items stand, since the change does not touch them (README).
-The touched DRC windows that no draw has judged yet are listed above.
+13 of the 23 touched DRC windows have not been judged by a draw of sign-off's DRC (Frozen and DRC); signoff/pending holds the item with a 'tool:' reason, and make eco-drc-diff, which found no new marker in any of the 23, stands in.
 ABC's mapping leaves group 02 short of inverters and AO21 and spreads 8 of the 21 cells to groups 01, 03 and 07, up to 35 um from their places; timing met without a repair, so no other mapping was tried.
 Sign-off's mutants do not reach the new logic, and one hand-made mutant (START raised on the acknowledge alone) survives, argued unreachable.
+Two survivors of sign-off's mutants drawn with --seed 3, in release 2.0's sequencer, were not analysed (The bench patch).

@@ -217,3 +217,13 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows, 1 of the 23 that the change touches), router rules 0; SIGNOFF PASS sce_eco 29 passed, frozen 0 cells added, removed, resized or moved, 50 nets rerouted
      - 9,803 by Liberty with the spares, 23 of them used
      - release_2_1.rst
+   * - release 2.1, make signoff from a clean checkout in one call, then signoff run --release on sce_eco.toml
+     - e3cba15
+     - release 2.0's base from synthesis, its digest, the change, GDS, views, sign-off of the changed block, own checks; then --release on the same build
+     - +3.5 (TT +117.3, FF +179.4)
+     - 0
+     - +8.0 (TT +7.2, FF +4.4)
+     - 0
+     - 0 (97 of 484 windows; 10 of the 23 that the change touches over 12 seeded draws of the same layout, all 23 by make eco-drc-diff), router rules 0; SIGNOFF PASS sce_eco 30 passed, record passed; --release SIGNOFF PASS; every figure the record run's, GDS equal by strmcmp; 12,075 s
+     - 9,803 by Liberty with the spares, 23 of them used
+     - release_2_1.rst

@@ -13,10 +13,13 @@ Release 1.0's routed block is doc/images/sce_routed.png (runs/release_1_0.rst, c
 
 ## Status
 
-Release 2.1 adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2, ID 0x5CE00102) in the metal layers of release 2.0's layout, on its spare cells: 21 logic spares and 2 spare flip-flops rewired, no cell added, removed, moved or resized, and seven masks changed (M1 to M4 and V1 to V3).
+Release 2.1 is commit e3cba15, the release.
+It adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2, ID 0x5CE00102) in the metal layers of release 2.0's layout, on its spare cells: 21 logic spares and 2 spare flip-flops rewired, no cell added, removed, moved or resized, and seven masks changed (M1 to M4 and V1 to V3).
 rtl/, tb/ and model/ are release 2.0's, and the change is eco/start_irq.patch, applied by make to a copy, with its own sign-off configuration (signoff/sce_eco.toml).
-Its record run, `make signoff SIGNOFF_FLAGS=--record` on ba75f92 with release 2.0's base stages taken from the development build, ended in SIGNOFF PASS (sce_eco: 29 passed, frozen and goals among them) with every own check passing, in 3,115 s, and runs/signoff.csv holds its figures (runs/release_2_1.rst).
-Release 2.0 (commit df87bf8) is the release until release 2.1's release run, one `make signoff` from a clean checkout with an empty build folder and then `signoff run signoff/sce_eco.toml --release`, has passed; release 1.1 is commit 0f708d2 and release 1.0 commit b6da4d9.
+Its release run, `make signoff` in one call on a clean checkout of e3cba15 with an empty build folder, built release 2.0's layout, matched its committed digest, made the change and ended in SIGNOFF PASS (sce_eco: 30 passed, frozen, goals and record among them; antenna, rebuilt, levels and faults with nothing to judge) with every own check passing and make exiting 0 after 12,075 s, and `signoff run signoff/sce_eco.toml --release` on the same build ended in SIGNOFF PASS (30 passed) in 1,130 s (runs/release_2_1.rst, The release run).
+Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on ba75f92 with release 2.0's base stages taken from the development build, which ended in SIGNOFF PASS (sce_eco: 29 passed) with every own check passing in 3,115 s; runs/signoff.csv holds them. Between ba75f92 and e3cba15 only the change's source stamp (which files of ref/ it hashes), make targets outside `make signoff`, a comment of signoff/sce_eco.toml, signoff/pending and the records changed, and the release run gave every sign-off figure again and a GDS that KLayout's strmcmp finds equal to the record run's.
+An earlier release run on ecd3acb passed in the same way (10,865 s, then 1,102 s), but CI failed on that commit in make eco-ci, whose source stamp then hashed ref/release_1_0/__pycache__, so the release is the later commit.
+Release 2.0 is commit df87bf8, release 1.1 commit 0f708d2 and release 1.0 commit b6da4d9.
 
 Release 2.1 changes these figures of release 2.0 (record runs of both, sign-off unless named):
 
@@ -30,7 +33,7 @@ Release 2.1 changes these figures of release 2.0 (record runs of both, sign-off 
 | workload power | 71.94 mW | 71.95 mW |
 | clock-pin slew at TT | 42.5 ps | 43.9 ps |
 | frozen | - | 0 cells added, removed, resized or moved; 50 nets rerouted, goal at most 52 |
-| DRC windows touched by the change, judged clean | - | 5 of 23 so far (sign-off's draw and seeds 2 and 5) |
+| DRC windows touched by the change | - | 10 of 23 judged clean by sign-off's draw and 12 seeded draws; all 23 by make eco-drc-diff, 0 new markers (the rest open, signoff/pending) |
 
 Release 2.0's release run, `make signoff` in one call on a clean checkout of df87bf8 with an empty build folder, ended in SIGNOFF PASS (sce: 29 passed, record among them; frozen, antenna, rebuilt, levels and faults with nothing to judge), with every own check passing and make exiting 0 after 11,691 s, and `signoff run signoff/sce.toml --release` on the same build ended in SIGNOFF PASS with nothing open (runs/release_2_0.rst, The release run).
 Its figures are those of the record run, `make signoff SIGNOFF_FLAGS=--record` on afbb338's stages with the ECO stage of 26ff445, whose flow differs from df87bf8's only in the tree stage's list of stamped files (flow/scan.tcl, added in 59d23e4); the release run gave every sign-off figure again but a simulation's run time, and a GDS that KLayout's strmcmp finds equal.
@@ -64,9 +67,9 @@ The table below is release 2.0's record run unless a row names another.
 
 runs/release_2_0.rst compares release 1.1 with release 2.0 figure by figure and says why each worse figure got worse: func setup at SS (+24.6 to +3.4 ps) from the ld_valid path into the loader gate's enable, port skew at SS (32.8 to 39.7 ps) and shift setup from the control registers' ungated branch, which sits about 30 ps before the mean at SS, and the clock-pin slew (31.7 to 42.5 ps) from the datapath leaves sized down to BUFx4, which saved 2 mW of clock power.
 
-Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, for releases 2.0 and 2.1), the own checks, sign-off, releases 1.0, 1.1 and 2.0, release 1.1's fold into the RTL, bench and model, release 2.0's pins from release 1.0's table, slew limit, spare cells, power aims, record run and release run, and release 2.1's change, bench and model patch, lockstep against release 2.0, metal-only flow and record run.
+Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, for releases 2.0 and 2.1), the own checks, sign-off, releases 1.0, 1.1 and 2.0, release 1.1's fold into the RTL, bench and model, release 2.0's pins from release 1.0's table, slew limit, spare cells, power aims, record run and release run, and release 2.1's change, bench and model patch, lockstep against release 2.0, metal-only flow, record run and release run.
 
-Open in release 2.1: its release run; 18 of the 23 DRC windows that the change touches have not yet been judged by a draw; sign-off's mutants do not reach the new logic, and one hand-made mutant there (START raised on the acknowledge alone) survives, argued unreachable.
+Open in release 2.1: 13 of the 23 DRC windows that the change touches have not been judged by a draw of sign-off's DRC, since its draws seldom reach the windows by the South edge and it cannot name one, which signoff/pending lists with a 'tool:' reason, and make eco-drc-diff, the flow's KLayout deck on all 23 windows of release 2.0's GDS and the changed block's, stands in (0 new markers); sign-off's mutants do not reach the new logic, and one hand-made mutant there (START raised on the acknowledge alone) survives, argued unreachable; of four survivors of sign-off's mutants drawn with --seed 3 in release 2.0's fold and sequencer, two are argued equivalent and two were not analysed (runs/release_2_1.rst).
 
 Open in release 2.0, none of which fails a check, and none of which release 2.1 changes:
 the aim of at most 255 port-fed hold buffers, missed at 1,813, since no input port register is clocked early: with the budgets' minimum input delay of 0 at the mean, the derate alone takes more hold than the window lets the clock give back, and the trials are in runs/release_2_0.rst;
@@ -108,7 +111,7 @@ In release 2.0's release run, on eight threads from an empty build folder, synth
 
 The metal-only change (eco/eco.mk) runs in build/eco: make applies eco/start_irq.patch to a copy of rtl/, tb/, model/ and the cases in build/eco/src and synthesizes it for sign-off's equiv (`make eco-synth`); compares release 2.0's routed and repaired database and its final database with eco/base_digest.txt (`make eco-base`); synthesizes the change's logic (eco/start_irq.v, bound to release 2.0's nets by eco/start_irq.tsv) on the spare cells' types and puts it on free spares (eco/spare_map.py), failing when the edits differ from the committed eco/start_irq_edits.tcl (`make eco-edits`); applies them as connections only (`make eco-apply`); routes the touched nets with every other wire held, in a region cut 10 um round them on M2 to M4 (`make eco-route`); times both modes at every corner and fails on any miss (`make eco-timing`); and runs the base's final stage, GDS and views in build/eco/flow.
 `make eco-signoff` then signs it off with signoff/sce_eco.toml, whose [frozen] table compares it with release 2.0's final database, runs the own checks beside the sign-off command, draws the change (`make eco-image`) and takes the XOR of the two GDS files layer by layer (`make eco-layers`, reports/12_layers.txt).
-`make eco-drc-draws` runs seeded DRC draws of the changed block and counts the windows that the change touched and the draws judged (eco/drc_touched.py), and `make eco-compare-timing ECO_COMPARE_BASE=F` lists the slack at every endpoint and the clock arrival at every sink that moved between the base's sign-off folder F and the change's (eco/compare_timing.py).
+`make eco-drc-draws` runs seeded DRC draws of the changed block and counts the windows that the change touched and the draws judged (eco/drc_touched.py), `make eco-drc-diff` runs the flow's KLayout deck on every touched window of release 2.0's GDS and the changed block's and fails on a marker that only the changed block has (eco/drc_windows_diff.py; `ECO_DRC_DIFF_FLAGS=--plant` must fail), and `make eco-compare-timing ECO_COMPARE_BASE=F` lists the slack at every endpoint and the clock arrival at every sink that moved between the base's sign-off folder F and the change's (eco/compare_timing.py).
 
 | folder | contents |
 |---|---|
