@@ -12,6 +12,10 @@ Release 2.1, commit e3cba15, adds the START interrupt (IRQ_STATUS and IRQ_ENABLE
 Its pins, outline, abstract, clock trees and placement are release 2.0's, so a top built with release 2.0 takes it by its GDS and timing views alone, and the figures below hold for it except where runs/release_2_1.rst gives another.
 With IRQ_ENABLE.START at 0 it behaves as release 2.0 on every port in every cycle, except for the read data of ID and bit 2 of the read data of IRQ_STATUS and IRQ_ENABLE.
 
+Release 2.2 is made in the metal layers of release 2.1's layout on the spares that release 2.1 left.
+It reads STATUS.CORE_RESET from the same core_clk edge as the other STATUS fields, and its shift constraints time scan_en instead of holding it at 1, with a chain of spare cells ahead of the scan_en tree for the hold that the budget below asks.
+Its pins, outline, abstract, clock trees and placement are release 2.0's, and its ID reads 0x5CE00102 as release 2.1's does (runs/release_2_2.rst).
+
 
 Clocks
 ------
@@ -132,9 +136,14 @@ The block is timed with a BUFx2_ASAP7_75t_R driving each input and 10 fF on each
      - clocks and asynchronous resets
    * - South
      - M5
-     - scan_en, scan_in[7:0], scan_out[7:0]
+     - scan_in[7:0], scan_out[7:0]
      - core_clk, and cfg_clk for chain 7
      - half the period in each mode
+   * - South
+     - M5
+     - scan_en
+     - core_clk, reaching both domains
+     - 5,000 ps in shift, with a minimum of 0 (from release 2.2); in func it is held at 0 and not timed, so it must be low and settled before the first functional edge and stay low
    * - West
      -
      - none
@@ -394,7 +403,8 @@ The source constraints find the register nearest that mean when they are read, f
 The resolved files are therefore written from the final database with its extraction read first, one mode and one corner at a time, and each names that register's clock pin as the reference pin of every input and output delay.
 They must be read with the netlist and the SPEF of their corner, and at the top the reference pins take the block's instance path in front.
 Read that way, each gives the same worst setup and hold slack, and the same slack at every port, as the source file, within 0.1 ps.
-In the shift mode, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so flat timing of shift there leaves the registers behind the two root clock gates untimed (hold 18.8 ps at SS, where sign-off, which times them, reads 6.1 ps). Their scan paths are the same in func, where they are timed.
+The shift constraints leave scan_en free, so every clock gate passes its clock in flat timing of shift and every register is timed there, scan_en's own paths among them.
+Those of releases 2.0 and 2.1 held scan_en at 1, and OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so flat timing of their shift constraints leaves every register behind a clock gate without a clock.
 
 The Liberty is written from the func constraints without the driving cell on the clock ports, so the shift mode has no timing view and scan_en has no arc.
 It holds the ports' arcs only, so the top's timing with it leaves out the paths inside the block; flat timing reads the netlist and the SPEF instead.

@@ -12,13 +12,15 @@ n is the value of the ROUNDS register (1 to 9) that the core takes with the star
 
 The arithmetic, the schedule and the reasons behind this interface are in surfbird-sce specification.
 
-This document describes release 2.0, whose function is release 1.1's, and the change of release 2.1.
+This document describes release 2.0, whose function is release 1.1's, and the changes of releases 2.1 and 2.2.
 Release 1.0 (commit b6da4d9) has no ROUNDS register, reads 0 at offset 0x18 and always runs n = 9, and its ID reads 0x5CE00100.
 At n = 9 the three streams and irq of release 1.1 behave exactly as those of release 1.0, cycle by cycle, and only reads of ID and of offset 0x18 differ.
 
 Release 2.1 adds a third interrupt event, START, in bit 2 of IRQ_STATUS and IRQ_ENABLE, and its ID reads 0x5CE00102.
 It is made in the metal layers of release 2.0's layout, on its spare cells.
 With IRQ_ENABLE.START at 0, release 2.1 behaves as release 2.0 on every port in every cycle, except for the read data of ID and bit 2 of the read data of IRQ_STATUS and IRQ_ENABLE.
+
+Release 2.2 reads STATUS.CORE_RESET from the same core_clk edge as the other STATUS fields, where earlier releases read it one edge later, and is otherwise release 2.1, with the same ID.
 
 
 Ports
@@ -395,7 +397,7 @@ Beats can follow on consecutive cycles when res_ready is high.
 Challenges
 ----------
 
-chal_ready rises only after the fourth beat of a round has been accepted, and stays high until one challenge has been accepted.
+chal_ready is high from the cycle after the edge that accepts the fourth beat of a round until one challenge has been accepted.
 It falls right after the accepting edge, so each round takes exactly one challenge, and a shard takes n.
 A challenge offered before chal_ready waits with its data held, and is accepted on the first edge with chal_ready high.
 The challenge of round n is needed for the folded values.
@@ -437,11 +439,13 @@ In release 1.0 offset 0x18 does the same.
 
 The slave handles one write and one read at a time, and writes and reads are independent.
 A write is taken when awvalid and wvalid are both high and no write response is pending.
+A response is pending up to and including the edge at which bready (rready) takes it.
 awready and wready are then high together for one cycle (they are registered, so this is the cycle after the slave saw both valid), and the register is written on that handshake edge.
 bvalid rises in the next cycle and holds until bready.
 The slave does not take an address without its data, so a master must not wait for awready before raising wvalid.
 A read is taken when arvalid is high and no read data is pending.
-arready is high for one cycle, rdata takes the register's value on that handshake edge, and rvalid rises in the next cycle and holds with rdata until rready.
+arready is registered in the same way: high for one cycle, the cycle after the slave saw arvalid with no read data pending.
+rdata takes the register's value on that handshake edge, and rvalid rises in the next cycle and holds with rdata until rready.
 
 A write takes effect only when wstrb[0] is 1, because every writable field is in byte 0.
 The other strobe bits are ignored.
@@ -457,7 +461,7 @@ Writes to read-only registers are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x5CE00101 (0x5CE00102 in release 2.1)
+     - 0x5CE00101 (0x5CE00102 in releases 2.1 and 2.2)
    * - 0x04
      - CTRL
      - RW
@@ -509,9 +513,9 @@ The other STATUS fields and CYCLES show core state and take their reset values f
      - MINOR
      - RO
      - 0x01
-     - minor revision, 0x02 in release 2.1
+     - minor revision, 0x02 in releases 2.1 and 2.2
 
-ID reads 0x5CE00102 in release 2.1, 0x5CE00101 in releases 1.1 and 2.0, and 0x5CE00100 in release 1.0.
+ID reads 0x5CE00102 in releases 2.1 and 2.2, 0x5CE00101 in releases 1.1 and 2.0, and 0x5CE00100 in release 1.0.
 Software can therefore tell from MINOR whether the block has the ROUNDS register (MINOR 0x01 or later) and the START interrupt (MINOR 0x02 or later).
 
 .. list-table:: CTRL (0x04)
@@ -550,7 +554,7 @@ Software can therefore tell from MINOR whether the block has the ROUNDS register
      - CORE_RESET
      - RO
      - 0
-     - the core's synchronized reset, sampled in cfg_clk
+     - the core's synchronized reset, from the same core_clk edge as the other fields (sampled in cfg_clk one edge later before release 2.2)
    * - 2
      - START_PENDING
      - RO
@@ -577,7 +581,7 @@ Software can therefore tell from MINOR whether the block has the ROUNDS register
      - 0
      - read as 0
 
-STATUS is sampled from the core on cfg_clk and shows the core's state of a cycle at most two cfg_clk cycles before the read.
+Every field but START_PENDING shows the core as it stood after one core_clk edge, one of the four before the read's handshake edge; START_PENDING is the request at that edge.
 Short phases (evaluate and fold of the last rounds, result without back-pressure) can pass between two reads, so a testbench checks PHASE only in phases that wait on a port.
 
 .. list-table:: IRQ_STATUS (0x0C)
@@ -602,7 +606,7 @@ Short phases (evaluate and fold of the last rounds, result without back-pressure
      - START
      - RW1C
      - 0
-     - release 2.1 only, set when the core takes a pending start request
+     - from release 2.1, set when the core takes a pending start request
    * - 31:3
      -
      - RO
@@ -635,7 +639,7 @@ An event is shown in IRQ_STATUS within three cfg_clk cycles of its acceptance on
      - START
      - RW
      - 0
-     - release 2.1 only, enables IRQ_STATUS.START onto irq
+     - from release 2.1, enables IRQ_STATUS.START onto irq
    * - 31:3
      -
      - RO
@@ -644,7 +648,7 @@ An event is shown in IRQ_STATUS within three cfg_clk cycles of its acceptance on
 
 irq is a register that is 1 when a bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE, so it follows a change of either register one cfg_clk cycle later.
 
-IRQ_STATUS.START is set at the cfg_clk edge at which the register side sees the core's acknowledge while a start request is pending, which is the edge at which STATUS.START_PENDING and CTRL.START fall.
+IRQ_STATUS.START is set at the first cfg_clk edge after the core_clk edge at which the core takes the start, which is the edge at which STATUS.START_PENDING and CTRL.START fall.
 The core has then taken ROUNDS for that shard, so firmware that runs shards back to back can write ROUNDS and CTRL.START for the next shard from the START interrupt.
 A start request that a cfg reset cancels sets no START event, and a start that is taken twice around a core reset (see Resets) sets START on the take that the register side sees.
 Like the other bits, a set and a clear on one edge leave START set, and both new bits are cleared by a cfg reset and kept through a core reset.
@@ -666,7 +670,7 @@ Like the other bits, a set and a clear on one edge leave START set, and both new
 CYCLES is cleared when a start is acknowledged.
 It counts core_clk cycles from the acceptance of the last load beat to the acceptance of the last folded value, and does not count the cycles from the acceptance of each round's fourth result beat to the acceptance of its challenge.
 After DONE it holds the count of the shard until the next start is acknowledged.
-A read during a shard returns a sample of the running count.
+A read during a shard returns the count after one of the four core_clk edges before the read's handshake edge.
 
 .. list-table:: ROUNDS (0x18), new in release 1.1
    :header-rows: 1
@@ -713,7 +717,7 @@ The register side keeps its registers, ROUNDS included, and stays accessible, an
 A pending start request stays pending and is taken after the core leaves reset, with the value that ROUNDS holds then.
 This includes a start that the core acknowledged just before its reset if the register side had not yet seen the acknowledge, and that start is then taken a second time with a new load.
 A start whose acknowledge the register side had seen is not repeated, and software writes START again.
-STATUS.START_PENDING read after the reset tells the two cases apart.
+Software tells them apart during the reset: in the second STATUS read that shows CORE_RESET = 1, START_PENDING is 1 if the core takes the start after the reset and 0 if START must be written again, so the core reset is held until software has made that read.
 
 A cfg reset alone clears the AXI slave, IRQ_STATUS, IRQ_ENABLE and any pending start request, sets ROUNDS to 9, and irq is low.
 The core keeps running its shard with the n that it took, and the load, challenge and result ports are unaffected.
@@ -745,6 +749,7 @@ If the port is low on n edges (n at least 8), the synchronized reset is asserted
 A beat offered in the cycle before edge 2 is taken at edge 2 if its ready is high then.
 If the ready is low then, the beat is not taken during the reset, and after it only when the port asks for a beat again.
 A result beat on offer when a core reset begins is withdrawn (res_valid falls after edge 2) without a transfer.
+A load beat or challenge that the engine has not taken by edge 2 of a core reset belongs to the abandoned shard, so the top withdraws it (its valid may fall without a transfer) and restarts the load from beat 0.
 The ports of the other domain see no change during a reset of one domain.
 
 .. list-table:: Register accesses during a core reset alone
@@ -753,7 +758,7 @@ The ports of the other domain see no change during a reset of one domain.
    * - access
      - outcome
    * - read ID
-     - 0x5CE00101 (0x5CE00100 in release 1.0, 0x5CE00102 in release 2.1)
+     - 0x5CE00101 (0x5CE00100 in release 1.0, 0x5CE00102 in releases 2.1 and 2.2)
    * - write 1 to CTRL.START
      - the request is held, CTRL.START and STATUS.START_PENDING read 1, and the core takes the request once out of reset, with ld_ready high within 8 core_clk cycles of its first edge out of reset
    * - read STATUS
@@ -765,9 +770,9 @@ The ports of the other domain see no change during a reset of one domain.
    * - read CYCLES
      - 0
 
-STATUS lags the core by up to two cfg_clk cycles, so it may show the core's earlier state for two cfg_clk cycles after a core reset begins, and CORE_RESET for two cfg_clk cycles after it ends.
+A STATUS read whose handshake is at edge 5 of a core reset or earlier may still show the core's state from before the reset, and one at edge n + 5 or earlier may still show CORE_RESET, each field from the same core_clk edge.
 An event raised on edge 1 or 2 of a core reset (for example a fourth result beat accepted at edge 2) may be lost.
-An event raised while a cfg reset is asserted is not reported, and one raised within one cfg_clk cycle after its release may or may not be.
+An event accepted from edge 1 of a cfg reset to before its edge n + 2 is lost, and one accepted at edge n + 2 or later is reported.
 No reset raises an event.
 
 
@@ -794,7 +799,7 @@ Where requests meet
    * - IRQ_STATUS read on the edge at which an event sets it
      - returns the value before the edge, the next read shows the bit set
    * - START written while the core is busy
-     - held as pending and taken when the core returns to idle, with the value that ROUNDS holds at that edge, and a new load follows
+     - held as pending and taken when the core returns to idle, with the value that ROUNDS holds at that edge, and a new load follows, with ld_ready high within 8 core_clk cycles of the acceptance of the last folded value
    * - START written while a request is pending
      - no further effect, one start is taken
    * - START written on the edge at which the register side sees the acknowledge and clears the pending request

@@ -453,7 +453,7 @@ A one-cycle pulse in core_clk can fall between two cfg_clk edges, so no crossing
    * - STATUS fields, CYCLES, core reset
      - core_clk
      - cfg_clk
-     - sampled on every cfg_clk edge
+     - taken into the read data on the read's handshake edge
 
 CTRL.START sets the start request.
 The core takes it when it is idle, out of reset, sees the request high and has its acknowledge low.
@@ -469,7 +469,7 @@ A write of ROUNDS whose handshake is on the start edge itself changes the regist
 Each event toggles a flip-flop in the core.
 The register side keeps a copy and raises the event when the two differ, so an event is held until the register side has seen it.
 While the core's synchronized reset is asserted, read directly at the cfg_clk edge, the register side takes the copy over without raising an event.
-The sampled STATUS.CORE_RESET bit is one cfg_clk cycle too late for this, because the core clears its toggles on the first reset edge.
+STATUS.CORE_RESET reads the same synchronized reset, so a STATUS read shows it, PHASE and ROUND from one core_clk edge (before release 2.2 it read a cfg_clk sample one edge later, which could mix two edges at either end of a core reset).
 While its own reset is asserted it does the same, so a cfg_clk reset raises no event.
 
 
@@ -641,7 +641,8 @@ Clock tree
 
 core_clk enters at the middle of the South edge.
 The two root gates and their enable flip-flops sit next to the root, beside the sequencer.
-The ungated branch clocks the sequencer, the loader, the challenge and result registers and the enable flip-flops.
+The ungated branch clocks the sequencer, the loader, the challenge register, the result port's valid and sideband registers (res_valid, res_round, res_beat and res_final) and the enable flip-flops.
+The result data register, which drives res_data, is in the accumulators behind the datapath root gate, as are the fold's result registers.
 The datapath branch fans out to the channels and the band, and the bank branch to the four corners.
 cfg_clk has its own small tree for the register side near the middle of the South edge.
 
@@ -649,8 +650,9 @@ The banks have only a typical timing view, so their arcs carry a 10% derate, and
 The banks are clocked slightly ahead of the registers that drive their inputs.
 That eases the hold and gives the read path to the read register more time.
 Otherwise about 1,100 bank inputs (8 x 138) would need hold buffers in the channels.
-The clock tree stage sets the bank clock 60 ps ahead of the mean register latency at SS, and then delays the clock gate of each fold's result registers, which launch the write data, until they trail the later of that fold's two banks by 45 ps at FF.
-Those registers have over 300 ps of setup to spare on their paths in and out, and without the delay they sat on the early end of the gated tree, where the first full pass missed hold at FF on the banks' write-data pins.
+The clock tree stage sets the bank clock 60 ps ahead of the mean register latency at SS.
+It then reports how far each fold's result registers, which launch the banks' write data, trail the later of that fold's two banks at FF, and delays nothing there.
+In release 2.0's layout the tree stage's estimate gives 29.8, 15.8, 8.8 and -0.6 ps for folds 0 to 3, and the write-data pins meet hold at FF after routing.
 Timing figures that rest on the typical-only bank view are estimates.
 
 The kit's simulation model of fakeram_256x128 ORs each write into the old word.
@@ -829,3 +831,7 @@ Every later change of the RTL is run against a generated copy of release 1.1's R
 Release 2.1 adds the START interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and reads 0x5CE00102 from ID, as described in surfbird-sce interface.
 It is a metal-only change on release 2.0's routed block: rtl/, tb/ and model/ stay release 2.0's, the change is a patch in eco/ that make applies to a copy, and its logic is made of release 2.0's spare cells, rewired in the metal layers, with no cell added, removed, moved or resized.
 The lockstep testbench runs the patched RTL against release 2.0's with IRQ_ENABLE.START held at 0 and compares every output in every cycle, except the read data of ID and bit 2 of the read data of IRQ_STATUS and IRQ_ENABLE.
+
+Release 2.2 takes STATUS.CORE_RESET from the synchronized core reset itself, and times scan_en in the shift mode instead of holding it at 1 there.
+It is a metal-only change on release 2.1's routed block, made in the same way on the spares that release 2.1 left: an inverter gives the read data the reset, and a chain of eight spare cells ahead of the scan_en tree gives the tree's first loads the hold that the shift mode's budget asks.
+The ID register still reads 0x5CE00102, and the lockstep testbench also leaves bit 1 of STATUS out of its comparison.

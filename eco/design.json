@@ -72,7 +72,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/sce_func.sdc"
+      "build/eco/src/constraints/sce_func.sdc"
     ]
   },
   "goal": {

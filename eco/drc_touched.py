@@ -1,11 +1,12 @@
 """Windows of sign-off's DRC grid that the change touched, and how many of them the given DRC draws judged.
 
 Usage: drc_touched.py RESULTS DRAW_FOLDER [DRAW_FOLDER ...]
-RESULTS is the change's results folder. A window counts as touched when a wire of a net that the route
-opened lies in it, as the route drew it (12_routed_route/all_routed.wires) or as the base had it
-(12_routed_route/before.wires), by its points and extended points in database units, joined in order within
-each path, or when a spare that the change uses (12_used_spares.txt, placed by start_locations.json) lies in
-it. Each draw folder is a drc folder of `signoff run`, whose window layouts are placed on the grid by
+RESULTS is the change's results folder, and ECO_DRC_STEPS names the steps of the changes whose windows count
+(12 for release 2.1's, 13 for release 2.2's; both by default). A window counts as touched when a wire of a
+net that a step's route opened lies in it, as the route drew it (STEP_routed_route/all_routed.wires) or as
+its start had it (STEP_routed_route/before.wires), by its points and extended points in database units,
+joined in order within each path, or when a spare that the step uses (STEP_used_spares.txt, placed by
+start_locations.json) lies in it. Each draw folder is a drc folder of `signoff run`, whose window layouts are placed on the grid by
 flow/drc_windows.py. The script stops on a folder, file or wires line that it cannot read, and on wires that
 lie outside the die.
 """
@@ -35,8 +36,9 @@ def judged_windows(folder):
     return {drc_windows.window_of(path, pitch, side) for path in paths}, total, side, pitch
 
 
-def changed_windows(results, side, pitch):
+def changed_windows(results, side, pitch, steps=None):
     windows = {}
+    steps = (steps or os.environ.get("ECO_DRC_STEPS", "12 13")).split()
 
     def mark(x, y, what):
         column, row = int(x // pitch), int(y // pitch)
@@ -70,24 +72,27 @@ def changed_windows(results, side, pitch):
                     for row in range(int(min(y0, y1) // pitch), int(max(y0, y1) // pitch) + 1):
                         mark(column * pitch + pitch / 2 if x0 != x1 else x0, row * pitch + pitch / 2 if y0 != y1 else y0, net)
 
-    route = os.path.join(results, "12_routed_route")
-    routed = read_wires(os.path.join(route, "all_routed.wires"), None)
-    for net, body in routed.items():
-        mark_wire(net, body, "all_routed.wires")
-    before = read_wires(os.path.join(route, "before.wires"), set(routed))
-    for net, body in before.items():
-        mark_wire(net, body, "before.wires")
-    nets = len(routed)
     with open(os.path.join(results, "start_locations.json")) as handle:
         start = json.load(handle)
-    with open(os.path.join(results, "12_used_spares.txt")) as handle:
-        added = [line.strip() for line in handle if line.strip()]
+    nets = set()
+    added = []
+    for step in steps:
+        route = os.path.join(results, f"{step}_routed_route")
+        routed = read_wires(os.path.join(route, "all_routed.wires"), None)
+        for net, body in routed.items():
+            mark_wire(net, body, f"{step} all_routed.wires")
+        before = read_wires(os.path.join(route, "before.wires"), set(routed))
+        for net, body in before.items():
+            mark_wire(net, body, f"{step} before.wires")
+        nets |= set(routed)
+        with open(os.path.join(results, f"{step}_used_spares.txt")) as handle:
+            added += [line.strip() for line in handle if line.strip()]
     for name in added:
         if name not in start:
             raise SystemExit(f"used spare {name} has no place in start_locations.json")
         x, y = start[name]
         mark(x, y, name)
-    return windows, nets, len(added)
+    return windows, len(nets), len(added)
 
 
 def main():

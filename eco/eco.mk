@@ -1,35 +1,39 @@
-# A functional ECO on a routed database. ECO_PATCH changes rtl/ (and tb/, model/ or tests/cases/ where the
-# change needs it) and is applied to a copy in build/eco/src. ECO_START is the routed and repaired database
-# before fill. ECO_CONFIG is the change's sign-off configuration: its design names the copy's files, and its
-# [frozen] table, ECO_FROZEN, is written by eco/frozen.py from the patch and committed.
-ECO_PATCH ?= eco/start_irq.patch
+# A functional ECO on a routed database. ECO_PATCHES change rtl/ (and tb/, model/, tests/cases/ or
+# constraints/ where a change needs it) and are applied in order to a copy in build/eco/src. ECO_START is the
+# routed and repaired database before fill. ECO_CONFIG is the changed block's sign-off configuration, whose
+# design names the copy's files.
+ECO_PATCHES ?= eco/start_irq.patch eco/status_scan.patch
 ECO_CONFIG ?= signoff/sce_eco.toml
-ECO_FROZEN ?= $(basename $(ECO_CONFIG)).frozen.toml
 ECO = build/eco
 ECO_SRC = $(ECO)/src
 ECO_STAMPS = $(ECO)/stamps
 ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NUM_CORES)
-ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/* ref/*/*.v ref/*/*.py))
+ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/* ref/*/*.v ref/*/*.py constraints/*.sdc))
+
+# the changed block's constraints, as patched
+ECO_SDC_FUNC = $(ECO_SRC)/constraints/sce_func.sdc
+ECO_SDC_SHIFT = $(ECO_SRC)/constraints/sce_shift.sdc
 
 .PHONY: eco-src eco-ci eco-inputs
 
 eco-inputs:
-	@test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "eco: ECO_PATCH must name the change's patch"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: ECO_PATCHES must name the changes' patches"; exit 1; }
+	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "eco: no patch $$patch"; exit 1; }; done
 	@test -n "$(ECO_CONFIG)" -a -f "$(ECO_CONFIG)" || { echo "eco: ECO_CONFIG must name the change's sign-off configuration"; exit 1; }
 
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_STAMPS)/src: eco-inputs FORCE
 	@mkdir -p $(ECO_STAMPS)
-	@{ sha256sum $(ECO_SOURCES) $(ECO_PATCH); } | sha256sum > $@.new
+	@{ sha256sum $(ECO_SOURCES) $(ECO_PATCHES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco src: inputs changed"; fi
 
 $(ECO_SRC)/applied: $(ECO_STAMPS)/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model ref $(ECO_SRC)/
+	cp -r rtl tb model ref constraints $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
 	touch $@
 
 # the change's function sign-off and model tests on the patched copy
@@ -57,8 +61,8 @@ ECO_PYTHON = python3
 # $(1): step name, $(2): settings, $(3): script
 define eco_openroad
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_RESULTS)
-	env $(COMMON_SETTINGS) $(2) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
-	  SDC_FUNC=$(SDC_FUNC) \
+	env $(COMMON_SETTINGS) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
+	  SDC_FUNC=$(SDC_FUNC) $(2) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' -o $(ECO_LOGS)/$(1).time \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(3) > $(ECO_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }
@@ -172,20 +176,116 @@ $(ECO_REPORTS)/12_timing.txt: $(ECO_STAMPS)/timing
 	$(call eco_openroad,12_extract,$(ECO_SETTINGS) ECO_STEP=extract ECO_DATABASE=12_routed,flow/eco.tcl)
 	$(call eco_openroad,12_timing_func,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=12_routed MODE=func,flow/eco.tcl)
 	$(call eco_openroad,12_timing_shift,$(ECO_SETTINGS) ECO_STEP=timing ECO_DATABASE=12_routed MODE=shift,flow/eco.tcl)
-	$(call eco_openroad,12_timing,ECO_BASE_REPORTS=$(REPORTS) ECO_TIMING=$@.new,eco/timing.tcl)
+	$(call eco_openroad,12_timing,ECO_BASE_REPORTS=$(REPORTS) ECO_DATABASE=12_routed ECO_RELEASE=2.1 ECO_TIMING=$@.new,eco/timing.tcl)
 	mv $@.new $@
 	cat $@
 
+# 13 Release 2.2's change, made on release 2.1's routed database as release 2.1's was made on release 2.0's:
+# the start must equal its committed digest, the change's logic goes onto the spares that release 2.1 left,
+# only the touched nets are routed again, and both modes are timed with the patched constraints.
+ECO2_START = $(ECO_RESULTS)/12_routed.odb
+ECO2_DIGEST = eco/release_2_1_digest.txt
+ECO2_CHANGE = eco/status_scan.v
+ECO2_BINDINGS = eco/status_scan.tsv
+ECO2_EDITS_FILE = eco/status_scan_edits.tcl
+ECO_USED = $(ECO_RESULTS)/used_spares.txt
+
+.PHONY: eco2-base eco2-edits eco2-apply eco2-route eco2-timing eco-unclocked
+
+$(addprefix $(ECO_STAMPS)/,13_base 13_start 13_edits 13_apply 13_route 13_timing): | $(ECO_STAMPS)
+
+eco2-base: $(ECO_REPORTS)/13_base.txt
+
+$(ECO_STAMPS)/13_base: $(ECO2_START) FORCE
+	$(call stamp,$(ECO2_START) $(ECO2_DIGEST) eco/digest.py eco/apply_edits.tcl,$(OPENROAD_VERSION))
+
+$(ECO_REPORTS)/13_base.txt: $(ECO_STAMPS)/13_base
+	$(call eco_openroad,13_base_def,ECO_STEP=def ECO_INPUT=$(ECO2_START) ECO_DEF=$(ECO_RESULTS)/13_base.def,eco/apply_edits.tcl)
+	$(ECO_PYTHON) eco/digest.py --check $(ECO2_DIGEST) 12_routed.odb=$(ECO_RESULTS)/13_base.def > $@.new || { cat $@.new; exit 1; }
+	rm $(ECO_RESULTS)/13_base.def
+	mv $@.new $@
+	tail -n 1 $@
+
+$(ECO_STAMPS)/13_start: $(ECO2_START) FORCE
+	$(call stamp,$< eco/apply.tcl,$(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/13_start.v: $(ECO_STAMPS)/13_start $(ECO_REPORTS)/13_base.txt
+	$(call eco_openroad,13_start,ECO_STEP=netlist ECO_START=$(ECO2_START) ECO_NETLIST=$@ ECO_LOCATIONS=$(ECO_RESULTS)/13_start_locations.json,eco/apply.tcl)
+
+eco2-edits: $(ECO_RESULTS)/13_edits.tcl
+
+$(ECO_STAMPS)/13_edits: $(ECO_RESULTS)/13_start.v FORCE
+	$(call stamp,$< $(ECO_RESULTS)/13_start_locations.json $(ECO_SPARES) $(ECO2_CHANGE) $(ECO2_BINDINGS) eco/spare_map.py eco/patch.py,$(YOSYS_VERSION))
+
+$(ECO_RESULTS)/13_edits.tcl: $(ECO_STAMPS)/13_edits
+	@mkdir -p $(ECO_REPORTS)/13_map
+	$(ECO_PYTHON) eco/spare_map.py --netlist $(ECO_RESULTS)/13_start.v --locations $(ECO_RESULTS)/13_start_locations.json \
+	  --spares $(ECO_SPARES) --change $(ECO2_CHANGE) --bindings $(ECO2_BINDINGS) --liberty $(ECO_LIBERTY) --lef $(ECO_LEF) \
+	  --work $(ECO_REPORTS)/13_map --edits $@.new --report $(ECO_REPORTS)/13_map.txt --used $(ECO_RESULTS)/13_used_spares.txt \
+	  --table $(ECO_REPORTS)/spares.rst --release 2.2 2>&1 | tee $(ECO_LOGS)/13_map.log
+	cmp $@.new $(ECO2_EDITS_FILE) || { echo "$(ECO2_EDITS_FILE) differs from the edits that eco/spare_map.py writes"; exit 1; }
+	mv $@.new $@
+
+eco2-apply: $(ECO_RESULTS)/13_changed.odb
+
+$(ECO_STAMPS)/13_apply: $(ECO_RESULTS)/13_edits.tcl $(ECO2_START) FORCE
+	$(call stamp,$(filter-out FORCE,$^) eco/apply_edits.tcl flow/setup.tcl,$(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/13_changed.odb: $(ECO_STAMPS)/13_apply
+	$(call eco_openroad,13_apply,ECO_STEP=apply ECO_INPUT=$(ECO2_START) ECO_EDITS=$(ECO_RESULTS)/13_edits.tcl \
+	  ECO_NETS=$(ECO_RESULTS)/13_changed_nets.txt ECO_OUTPUT=$@,eco/apply_edits.tcl)
+	grep "^connections made\|^new nets\|^nets touched" $(ECO_LOGS)/13_apply.log
+
+eco2-route: $(ECO_RESULTS)/13_routed.odb
+
+$(ECO_STAMPS)/13_route: $(ECO_RESULTS)/13_changed.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/13_changed_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_TOP_LAYER) $(NUM_CORES) $(OPENROAD_VERSION))
+
+$(ECO_RESULTS)/13_routed.odb: $(ECO_STAMPS)/13_route
+	$(call eco_openroad,13_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/13_changed.odb ECO_NETS=$(ECO_RESULTS)/13_changed_nets.txt \
+	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/13_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_TOP_LAYER=$(ECO_ROUTE_TOP_LAYER) \
+	  ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME),eco/route.tcl)
+
+# Timing with the patched constraints, in which scan_en is free in the shift mode. Besides the slack, every
+# register must have a clock in both modes (eco/unclocked.tcl): with scan_en held at 1, the clock gates pass
+# no clock, and the registers behind them went untimed.
+ECO2_SDC = SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT)
+
+eco2-timing: $(ECO_REPORTS)/13_timing.txt
+
+$(ECO_STAMPS)/13_timing: $(ECO_RESULTS)/13_routed.odb $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RESULTS)/13_routed.odb $(BUILD)/backend_platform.tcl $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(BACKEND_TCL) flow/eco.tcl eco/timing.tcl eco/unclocked.tcl,$(ECO_SETTINGS) $(OPENROAD_VERSION))
+
+$(ECO_REPORTS)/13_timing.txt: $(ECO_STAMPS)/13_timing
+	$(call eco_openroad,13_extract,$(ECO_SETTINGS) $(ECO2_SDC) ECO_STEP=extract ECO_DATABASE=13_routed,flow/eco.tcl)
+	$(call eco_openroad,13_timing_func,$(ECO_SETTINGS) $(ECO2_SDC) ECO_STEP=timing ECO_DATABASE=13_routed MODE=func,flow/eco.tcl)
+	$(call eco_openroad,13_timing_shift,$(ECO_SETTINGS) $(ECO2_SDC) ECO_STEP=timing ECO_DATABASE=13_routed MODE=shift,flow/eco.tcl)
+	$(call eco_openroad,13_unclocked,$(ECO_SETTINGS) $(ECO2_SDC) ECO_DATABASE=13_routed ECO_UNCLOCKED=$(ECO_REPORTS)/13_unclocked.txt,eco/unclocked.tcl)
+	$(call eco_openroad,13_timing,ECO_BASE_REPORTS=$(REPORTS) ECO_DATABASE=13_routed ECO_RELEASE=2.2 ECO_TIMING=$@.new,eco/timing.tcl)
+	mv $@.new $@
+	cat $(ECO_REPORTS)/13_unclocked.txt $@
+
+# the unclocked count alone, on any routed database of the change and any constraints, for example release
+# 2.0's shift constraints, under which it must fail
+ECO_UNCLOCKED_DATABASE ?= 13_routed
+ECO_UNCLOCKED_SDC ?= $(ECO2_SDC)
+
+eco-unclocked:
+	$(call eco_openroad,unclocked,$(ECO_SETTINGS) $(ECO_UNCLOCKED_SDC) ECO_DATABASE=$(ECO_UNCLOCKED_DATABASE) ECO_UNCLOCKED=$(ECO_REPORTS)/unclocked.txt,eco/unclocked.tcl)
+	cat $(ECO_REPORTS)/unclocked.txt
+
 ifneq ($(BUILD),$(ECO_BUILD))
-$(ECO_RESULTS)/11_eco.odb: $(ECO_REPORTS)/12_timing.txt
-	cp $(ECO_RESULTS)/12_routed.odb $@.new
+$(ECO_RESULTS)/11_eco.odb: $(ECO_REPORTS)/13_timing.txt
+	cp $(ECO_RESULTS)/13_routed.odb $@.new
 	mv $@.new $@
 	cp $(ECO_SPARES) $(ECO_RESULTS)/5_spares.tsv
+	sort -u $(ECO_RESULTS)/12_used_spares.txt $(ECO_RESULTS)/13_used_spares.txt > $(ECO_USED)
 endif
 
 # The base's handoff target calls make again for the resolved SDC, and that call would not keep the changed
 # database old, so its steps are spelled out here, each call told to keep it.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/11_eco.odb
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/11_eco.odb $(ECO2_SDC)
 ECO_HANDOFF = $(ECO_BUILD)/handoff
 ECO_VIEWS = $(ECO_BUILD)/views
 
@@ -199,14 +299,13 @@ eco-handoff: $(ECO_RESULTS)/11_eco.odb
 	cp $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v $(ECO_VIEWS)/sce.lef $(ECO_HANDOFF)/
 	cp $(foreach corner,$(CORNERS),$(ECO_VIEWS)/sce_$(corner).lib) $(ECO_HANDOFF)/
 	for corner in $(CORNERS); do cp $(ECO_RESULTS)/final.spef $(ECO_HANDOFF)/sce_$$corner.spef; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(foreach run,$(RESOLVED),$(ECO_VIEWS)/sce_$(run).sdc) $(ECO_HANDOFF)/
+	cp $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(foreach run,$(RESOLVED),$(ECO_VIEWS)/sce_$(run).sdc) $(ECO_HANDOFF)/
 	$(ECO_MAKE) -j $(HANDOFF_JOBS) read-views
 	ls -l $(ECO_HANDOFF)
 
 # The change's sign-off and every own check on its build. A build that fails stops it, so that no sign-off
 # judges, or records, an older database. The chains and pins are the base's, since the change moves neither.
 ECO_FINAL = $(ECO_RESULTS)/final.odb
-ECO_USED = $(ECO_RESULTS)/12_used_spares.txt
 ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: eco-signoff eco-checks
@@ -228,7 +327,7 @@ eco-checks:
 	RTL=$(ECO_SRC)/rtl checks/xprop/run.sh || status=1; \
 	RTL=$(ECO_SRC)/rtl checks/latency/run.sh || status=1; \
 	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef TB=$(ECO_SRC)/tb/sce_tb.sv SPARES_USED=$(ECO_USED) checks/power/run.sh || status=1; \
-	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
+	ODB=$(ECO_FINAL) SPEF=$(ECO_RESULTS)/final.spef $(ECO2_SDC) PLATFORM_SETTINGS=$(BUILD)/platform.tcl \
 	  BACKEND_SETTINGS=$(BUILD)/backend_platform.tcl checks/clock_slew/run.sh || status=1; \
 	ODB=$(ECO_FINAL) openroad -no_init -no_splash -exit checks/slvt_share.tcl || status=1; \
 	$(MAKE) check-placed PLACED=$(ECO_FINAL) SPARES_USED=$(ECO_USED) || status=1; \
@@ -245,7 +344,7 @@ eco-image: $(ECO_REPORTS)/eco_final.png
 $(ECO_REPORTS)/eco_final.png: $(ECO_FINAL) $(ECO_USED) eco/image.tcl
 	rm -f $@ $(ECO_REPORTS)/eco_region.png
 	env $(COMMON_SETTINGS) RESULTS=$(ECO_RESULTS) ECO_MARK_CELLS=$(ECO_USED) ECO_IMAGE=$@ \
-	  ECO_MARK_NETS=$(ECO_RESULTS)/12_routed_route/route_nets.txt ECO_IMAGE_REGION=$(ECO_REPORTS)/eco_region.png \
+	  ECO_MARK_NETS=$(ECO_RESULTS)/13_routed_route/route_nets.txt ECO_IMAGE_REGION=$(ECO_REPORTS)/eco_region.png \
 	  PLATFORM_SETTINGS=$(BUILD)/platform.tcl QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -gui eco/image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
 	grep "^cells marked\|^nets marked" $(ECO_LOGS)/eco_image.log
@@ -311,8 +410,8 @@ eco-compare-timing:
 # data bits beside the excepted ones, and on a write that sets IRQ_ENABLE.START.
 ECO_LOCKSTEP = build/lockstep_eco
 ECO_LOCKSTEP_SETTINGS = LOCKSTEP_RTL=$(ECO_SRC)/rtl LOCKSTEP_REFERENCE=$(ECO_LOCKSTEP)/release_2_0 LOCKSTEP_PREFIX=r20_ \
-  LOCKSTEP_RELEASES='2.0 2.1' LOCKSTEP_ENABLE_ZERO=00000004 \
-  LOCKSTEP_EXCEPT='s_axi_rdata@00:ffffffff s_axi_rdata@0c:00000004 s_axi_rdata@10:00000004'
+  LOCKSTEP_RELEASES='2.0 2.2' LOCKSTEP_ENABLE_ZERO=00000004 \
+  LOCKSTEP_EXCEPT='s_axi_rdata@00:ffffffff s_axi_rdata@08:00000002 s_axi_rdata@0c:00000004 s_axi_rdata@10:00000004'
 ECO_LOCKSTEP_PLANTS = res_valid s_axi_rdata@0c:00000002 s_axi_rdata@10:00000008 s_axi_rdata@08:00000004 s_axi_rdata@18:00000004 \
   enable_zero
 

@@ -10,11 +10,13 @@ proc read_figures { file } {
   return $figures
 }
 
-set lines [list [format "%-6s %-8s %10s %10s %10s %10s %8s %8s %8s" mode corner setup_2.0 setup_2.1 hold_2.0 hold_2.1 short slew_over cap_over]]
+set database $::env(ECO_DATABASE)
+set release $::env(ECO_RELEASE)
+set lines [list [format "%-6s %-8s %10s %10s %10s %10s %8s %8s %8s" mode corner setup_2.0 setup_$release hold_2.0 hold_$release short slew_over cap_over]]
 set failed {}
 foreach mode { func shift } {
   set base [read_figures $::env(ECO_BASE_REPORTS)/11_eco_11_eco_$mode.txt]
-  set changed [read_figures $::env(REPORTS)/11_eco_12_routed_$mode.txt]
+  set changed [read_figures $::env(REPORTS)/11_eco_${database}_$mode.txt]
   foreach corner { slow typical fast } {
     set b [dict get $base $corner]
     set c [dict get $changed $corner]

@@ -17,13 +17,14 @@ synth = "build/eco/synth/results/1_synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# the constraints as the change's patch leaves them, in which scan_en is free in the shift mode
 [[mode]]
 name = "func"
-sdc = ["constraints/sce_func.sdc"]
+sdc = ["build/eco/src/constraints/sce_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sce_shift.sdc"]
+sdc = ["build/eco/src/constraints/sce_shift.sdc"]
 
 # the slew limit that both modes' constraints set
 [timing]
