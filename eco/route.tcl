@@ -415,8 +415,8 @@ proc hold_wires { nets } {
   return $held
 }
 
-# The route reads only the die around the routed nets: every pin of a routed net lies ECO_ROUTE_MARGIN um or
-# more inside the region, cells and ports not wholly inside it are removed from the route session's copy, and held wires are cut
+# The route reads only the die around the routed nets: every pin of a routed net, a port's too, lies
+# ECO_ROUTE_MARGIN um or more inside the region or at the die's edge, cells and ports not wholly inside it are removed from the route session's copy, and held wires are cut
 # at its edge. A route of the whole die spent 7 to 18 minutes a pass on the fixed wiring, whatever the
 # number of nets. Returns the region, {x1 y1 x2 y2} in database units.
 proc clip_to_region { nets } {
@@ -435,8 +435,18 @@ proc clip_to_region { nets } {
       set x2 [expr { max($x2, [$box xMax]) }]
       set y2 [expr { max($y2, [$box yMax]) }]
     }
-    if { [llength [$net getBTerms]] > 0 } {
-      error "$name reaches a port, so the route cannot cut the die around it"
+    # a port's pin shapes join the region, which the die's edge then bounds
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if { $x1 == "" } {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        }
+        set x1 [expr { min($x1, [$box xMin]) }]
+        set y1 [expr { min($y1, [$box yMin]) }]
+        set x2 [expr { max($x2, [$box xMax]) }]
+        set y2 [expr { max($y2, [$box yMax]) }]
+      }
     }
   }
   set die [$block getDieArea]

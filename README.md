@@ -91,7 +91,7 @@ Their sign-off there now fails the lock check on the bench alone, because both c
 Release 1.1's release run ended in SIGNOFF PASS for both configurations (sce: 29 passed; sce_eco: 30 passed) and `signoff run signoff/sce_eco.toml --release` passed (runs/release_1_1.rst); release 1.0's release run ended in SIGNOFF PASS and its `--release` run too (runs/release_1_0.rst).
 Release 1.1's open items, none of which fails a check, are listed in runs/release_1_1.rst, and release 1.0's in runs/release_1_0.rst.
 
-The flow's own shift timing leaves the registers behind the root clock gates untimed (OpenSTA passes no edge through a clock gate whose test enable is 1), where sign-off times them.
+Release 2.2's shift constraints leave scan_en free, so the flow's shift timing, the resolved shift SDCs of the hand-off and sign-off give every register a clock, and eco/unclocked.tcl fails the change's timing step on any register without a clock arrival. constraints/ stays release 2.0's, whose shift constraints hold scan_en at 1, so that OpenSTA passes no clock through any clock gate there and the registers behind every gate go untimed; release 2.0's base stages and release 2.1's change are built and timed with them, as at their commits.
 The stages before routing read the constraints before they estimate parasitics, so their port budgets rest on clock arrivals measured without wires.
 A change that the ECO stage cannot make by flavour swaps alone routes the whole block again from its guides (2,617 s in the release run), since routes that kept the untouched wires stopped on DRT-1231.
 Timing and power at the banks rest on their typical-only view, which sign-off derates and notes as an estimate.
@@ -103,13 +103,14 @@ The own checks need Icarus Verilog 13 or later, which PATH gives, and refuse the
 `make ci` is the test command.
 It runs `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement, `signoff run --early` on the placed database, flow/check_placed.tcl, the pins of the placed database against flow/pins.csv, the model's tests (`python3 -m pytest -q model`), the same function sign-off and model tests on release 2.1's patched copy (`make eco-ci`), and the lockstep benches of release 1.1's RTL against rtl/ (`make lockstep`) and of rtl/ against release 2.1's patched RTL (`make eco-lockstep`), each then once with planted differences, which must fail (`make lockstep-plant`, `make eco-lockstep-plant`).
 `make` builds release 2.0's final database and gathers its hand-off views (GDS, LEF, Liberty and SPEF per corner, the netlist, and the SDC of each mode, as written and resolved at each corner) in build/flow/handoff/, reads each once with the tool that the top uses on it, and records what was read in build/flow/handoff/read_views.txt. Each stage is redone only when the content of its inputs changes.
-`make signoff` is release 2.1's call: it builds release 2.0's layout from a clean checkout, compares it with its committed digest, makes the change in metal on it and signs the changed block off with its own checks (below).
+`make signoff` is release 2.2's call: it builds release 2.0's layout from a clean checkout, compares it with its committed digest, makes release 2.1's change in metal on it, compares that with its digest, makes release 2.2's change in metal on it and signs the changed block off with its own checks (below).
 `make base-signoff` signs off release 2.0 on the base build as df87bf8 does: the whole sign-off and the own checks (scan shift, four-state outputs, latency, idle power ratio and the power aims, clock-tree slew, SLVT share, placement targets and spares, pins and banks against flow/pins.csv, the lockstep bench), the reports of the estimates against the extraction (`make correlation`), of the hold buffers by cause (`make hold-buffers`) and of the input port registers' clock offsets and slacks (`make port-groups`), and the routed block with the spare cells marked (reports/final_spares.png).
 The post-route ECO stage (flow/eco.tcl) runs on every build of the base: it times the routed database from its extraction, one corner a session, mends a setup, hold, slew or capacitance miss, first by flavours of cells, then by useful skew, by buffers and sizes, and a route of the whole block from its guides, and passes the database through unchanged when nothing misses.
 `make drc-draws` runs further seeded draws of sign-off's DRC and counts the share of the die's windows that the draws judged (flow/drc_windows.py).
 In release 2.0's release run, on eight threads from an empty build folder, synthesis to detailed route took 68 min (detailed route 46 min, 30.0 GB), the ECO stage 55 min (its route of the whole block 44 min, 30.0 GB), and the final stage, views and their reading, reports and the sign-off command 47 min (the sign-off command 22 min); the own checks then took 24 min, 195 min in all. A detailed route needs 30 GB, so two routes, or a route beside a sign-off, do not fit a machine of 47 GB.
 
-The metal-only change (eco/eco.mk) runs in build/eco: make applies eco/start_irq.patch to a copy of rtl/, tb/, model/ and the cases in build/eco/src and synthesizes it for sign-off's equiv (`make eco-synth`); compares release 2.0's routed and repaired database and its final database with eco/base_digest.txt (`make eco-base`); synthesizes the change's logic (eco/start_irq.v, bound to release 2.0's nets by eco/start_irq.tsv) on the spare cells' types and puts it on free spares (eco/spare_map.py), failing when the edits differ from the committed eco/start_irq_edits.tcl (`make eco-edits`); applies them as connections only (`make eco-apply`); routes the touched nets with every other wire held, in a region cut 10 um round them on M2 to M4 (`make eco-route`); times both modes at every corner and fails on any miss (`make eco-timing`); and runs the base's final stage, GDS and views in build/eco/flow.
+The metal-only changes (eco/eco.mk) run in build/eco: make applies eco/start_irq.patch and eco/status_scan.patch in turn to a copy of rtl/, tb/, model/, constraints/ and the cases in build/eco/src and synthesizes it for sign-off's equiv (`make eco-synth`); compares release 2.0's routed and repaired database and its final database with eco/base_digest.txt (`make eco-base`); synthesizes the change's logic (eco/start_irq.v, bound to release 2.0's nets by eco/start_irq.tsv) on the spare cells' types and puts it on free spares (eco/spare_map.py), failing when the edits differ from the committed eco/start_irq_edits.tcl (`make eco-edits`); applies them as connections only (`make eco-apply`); routes the touched nets with every other wire held, in a region cut 10 um round them on M2 to M4 (`make eco-route`); times both modes at every corner and fails on any miss (`make eco-timing`, release 2.1's own gate, which release 2.2's call does not run).
+Release 2.2's steps (13) then compare release 2.1's routed database with eco/release_2_1_digest.txt (`make eco2-base`), put eco/status_scan.v, bound by eco/status_scan.tsv, on the spares that release 2.1 left and compare the edits with eco/status_scan_edits.tcl (`make eco2-edits`), apply and route them in the same way (`make eco2-apply`, `make eco2-route`), and time both modes at every corner with the patched constraints, failing on any miss and on any register without a clock arrival (`make eco2-timing`; `make eco-unclocked ECO_UNCLOCKED_SDC='SDC_FUNC=constraints/sce_func.sdc SDC_SHIFT=constraints/sce_shift.sdc'` must fail); make then runs the base's final stage, GDS and views in build/eco/flow.
 `make eco-signoff` then signs it off with signoff/sce_eco.toml, whose [frozen] table compares it with release 2.0's final database, runs the own checks beside the sign-off command, draws the change (`make eco-image`) and takes the XOR of the two GDS files layer by layer (`make eco-layers`, reports/12_layers.txt).
 `make eco-drc-draws` runs seeded DRC draws of the changed block and counts the windows that the change touched and the draws judged (eco/drc_touched.py), `make eco-drc-diff` runs the flow's KLayout deck on every touched window of release 2.0's GDS and the changed block's and fails on a marker that only the changed block has (eco/drc_windows_diff.py; `ECO_DRC_DIFF_FLAGS=--plant` must fail), and `make eco-compare-timing ECO_COMPARE_BASE=F` lists the slack at every endpoint and the clock arrival at every sink that moved between the base's sign-off folder F and the change's (eco/compare_timing.py).
 
@@ -118,11 +119,11 @@ The metal-only change (eco/eco.mk) runs in build/eco: make applies eco/start_irq
 | rtl/ | the RTL, one module per file |
 | tb/ | the testbench and the plain-write model of fakeram_256x128 |
 | model/ | the bit-exact reference model, its tests and the generator of tests/cases/ |
-| constraints/ | the SDC of the func and shift modes |
+| constraints/ | the SDC of the func and shift modes, release 2.0's (release 2.2's are patched from them) |
 | flow/ | ORFS synthesis settings and the own Tcl stages to GDS |
 | checks/ | the project's own checks, the lockstep bench among them |
 | signoff/ | the sign-off configurations of release 2.0 (sce.toml) and release 2.1 (sce_eco.toml), and the locked limits (a pending list only while something is open) |
-| eco/ | release 2.1's patch, change, bindings and edits, and the metal-only flow on release 2.0's routed database |
+| eco/ | the patches, changes, bindings and edits of releases 2.1 and 2.2, the digests of their start databases, and the metal-only flow |
 | ref/ | generated copies of release 1.1's RTL and release 1.0's model, the references of the lockstep bench and the model's tests, and their generator, which also writes release 2.0's prefixed copy for the 2.1 lockstep in the build folder |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something, release_2_0.rst for the re-spin and release_2_1.rst for the metal-only change |
