@@ -238,16 +238,16 @@ $(ECO_RESULTS)/13_changed.odb: $(ECO_STAMPS)/13_apply
 
 eco2-route: $(ECO_RESULTS)/13_routed.odb
 
-# The scan_en port net is among the routed nets, and its pin is on M5, so this route reaches M5.
-ECO2_ROUTE_TOP_LAYER = M5
+# The scan_en port net is among the routed nets, and its pin is on M5, so the pass that routes it reaches M5.
+ECO2_ROUTE_PORT_LAYER = M5
 
 $(ECO_STAMPS)/13_route: $(ECO_RESULTS)/13_changed.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/13_changed_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN) $(ECO2_ROUTE_TOP_LAYER) $(NUM_CORES) $(OPENROAD_VERSION))
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/13_changed_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_TOP_LAYER) $(ECO2_ROUTE_PORT_LAYER) $(NUM_CORES) $(OPENROAD_VERSION))
 
 $(ECO_RESULTS)/13_routed.odb: $(ECO_STAMPS)/13_route
 	$(call eco_openroad,13_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/13_changed.odb ECO_NETS=$(ECO_RESULTS)/13_changed_nets.txt \
 	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/13_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_TOP_LAYER=$(ECO2_ROUTE_TOP_LAYER) \
+	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_TOP_LAYER=$(ECO_ROUTE_TOP_LAYER) ECO_ROUTE_PORT_LAYER=$(ECO2_ROUTE_PORT_LAYER) \
 	  ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME),eco/route.tcl)
 
 # Timing with the patched constraints, in which scan_en is free in the shift mode. Besides the slack, every

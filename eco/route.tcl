@@ -793,6 +793,15 @@ if { $step == "route" } {
   if { [info exists ::env(ECO_ROUTE_TOP_LAYER)] && $::env(ECO_ROUTE_TOP_LAYER) != "" } {
     set top $::env(ECO_ROUTE_TOP_LAYER)
   }
+  # A pass that routes a net with a port reaches the ports' layer. One that reached M5 with fixed wires held
+  # near its nets stopped in global routing (ORD-2008), so the other passes keep to the top layer.
+  if { [info exists ::env(ECO_ROUTE_PORT_LAYER)] && $::env(ECO_ROUTE_PORT_LAYER) != "" } {
+    dict for { name reason } $nets {
+      if { [llength [[$block findNet $name] getBTerms]] > 0 } {
+        set top $::env(ECO_ROUTE_PORT_LAYER)
+      }
+    }
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top -clock $::env(MIN_ROUTING_LAYER)-$top
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top $::env(ROUTING_ADJUSTMENT)
   global_route -congestion_report_file $::work/congestion.rpt -verbose
