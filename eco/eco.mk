@@ -241,11 +241,16 @@ eco2-route: $(ECO_RESULTS)/13_routed.odb
 # The scan_en port net is among the routed nets, and its pin is on M5, so the pass that routes it reaches M5.
 ECO2_ROUTE_PORT_LAYER = M5
 
+# Held nets that the route opens from its first pass, each with its reason (ECO2_OPENED), are routed with
+# the touched nets.
+ECO2_OPENED = eco/status_scan_opened.txt
+
 $(ECO_STAMPS)/13_route: $(ECO_RESULTS)/13_changed.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/13_changed_nets.txt $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_TOP_LAYER) $(ECO2_ROUTE_PORT_LAYER) $(NUM_CORES) $(OPENROAD_VERSION))
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RESULTS)/13_changed_nets.txt $(ECO2_OPENED) $(BUILD)/backend_platform.tcl $(BACKEND_TCL) eco/route.tcl eco/route_wires.tcl,$(BACKEND_SETTINGS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_TOP_LAYER) $(ECO2_ROUTE_PORT_LAYER) $(NUM_CORES) $(OPENROAD_VERSION))
 
 $(ECO_RESULTS)/13_routed.odb: $(ECO_STAMPS)/13_route
-	$(call eco_openroad,13_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/13_changed.odb ECO_NETS=$(ECO_RESULTS)/13_changed_nets.txt \
+	{ cat $(ECO_RESULTS)/13_changed_nets.txt; cut -d ' ' -f 1 $(ECO2_OPENED); } > $(ECO_RESULTS)/13_route_nets.txt
+	$(call eco_openroad,13_route,$(BACKEND_SETTINGS) ECO_INPUT=$(ECO_RESULTS)/13_changed.odb ECO_NETS=$(ECO_RESULTS)/13_route_nets.txt \
 	  ECO_OUTPUT=$@ ECO_REPORT=$(ECO_REPORTS)/13_route.txt ECO_THREADS=$(NUM_CORES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_TOP_LAYER=$(ECO_ROUTE_TOP_LAYER) ECO_ROUTE_PORT_LAYER=$(ECO2_ROUTE_PORT_LAYER) \
 	  ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME),eco/route.tcl)
