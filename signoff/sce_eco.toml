@@ -66,15 +66,15 @@ reason = "every response is OKAY"
 workload = "test=workload"
 mode = "func"
 
-# Release 2.1 is made in metal alone on release 2.0's final database, built in the same build folder.
+# Releases 2.1 and 2.2 are made in metal alone on release 2.0's final database, built in the same build folder.
 [frozen]
 start = "build/flow/results/final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-# The change only rewires spare cells, so no cell is added, removed, resized or moved. It reroutes the nets
-# of the route's own list (reports/12_route.txt): the 48 nets whose pins the edits change, 21 of them new,
-# and 4 held nets that the route opened, one over a used spare's access places and three at corner spacing
-# from a routed wire. Sign-off counted 50 of them rerouted in the record run.
+# The changes only rewire spare cells, so no cell is added, removed, resized or moved. They reroute the nets
+# of their routes' own lists (reports/12_route.txt and 13_route.txt): release 2.1's 52 (48 whose pins its
+# edits change and 4 held nets that it opened) and release 2.2's 26 (19 whose pins its edits change, 2 held
+# nets listed in eco/status_scan_opened.txt and 5 held nets over used spares' access places).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -93,7 +93,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 78
 
 # The specification's area aim: standard cells without the spares at most release 1.1's 9,879.8 um2. Sign-off's
 # figure counts the 858 spare cells and ties too, 86.9 um2 by flow/spares.tcl's table, which check_placed holds.
