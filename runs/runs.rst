@@ -227,3 +227,23 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - 0 (97 of 484 windows; 10 of the 23 that the change touches over 12 seeded draws of the same layout, all 23 by make eco-drc-diff), router rules 0; SIGNOFF PASS sce_eco 30 passed, record passed; --release SIGNOFF PASS; every figure the record run's, GDS equal by strmcmp; 12,075 s
      - 9,803 by Liberty with the spares, 23 of them used
      - release_2_1.rst
+   * - release 2.2 record runs 1 to 3 (make signoff SIGNOFF_FLAGS=--record)
+     - 7a1e56e, 8abae96, 3a48228
+     - release 2.2's route, stopped: a net with a port, then ORD-2008 in the route's second pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_2.rst
+   * - release 2.2 record run 4 (make signoff SIGNOFF_FLAGS=--record)
+     - b11b9cb, with 43bed6f's sign-off configuration
+     - RUN4_STAGE
+     - +3.5 (TT +117.3, FF +179.4), change's timing step
+     - 0
+     - +8.0 (TT +7.2, FF +4.4), both modes
+     - 0
+     - RUN4_DRC
+     - 9,803 by Liberty with the spares, 32 of them used
+     - release_2_2.rst
