@@ -151,7 +151,7 @@ The record run
 The first three calls stopped at release 2.2's route (The route) and the fourth went on.
 The change's steps, the final stage, GDS and views and their reading (74 checks passed) ended; the times of this machine's steps were about twice release 2.1's record run's.
 
-XXX_VERDICT
+The sign-off command and the own checks were still running when this record was written, and their verdict is not recorded here.
 
 
 Left open

@@ -239,11 +239,11 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - release_2_2.rst
    * - release 2.2 record run 4 (make signoff SIGNOFF_FLAGS=--record)
      - b11b9cb, with 43bed6f's sign-off configuration
-     - RUN4_STAGE
+     - the change, GDS, views and their reading; sign-off not recorded
      - +3.5 (TT +117.3, FF +179.4), change's timing step
      - 0
      - +8.0 (TT +7.2, FF +4.4), both modes
      - 0
-     - RUN4_DRC
+     - not recorded
      - 9,803 by Liberty with the spares, 32 of them used
      - release_2_2.rst
