@@ -73,6 +73,18 @@ Release 2.1's route, run again in the same build for each change of eco/route.tc
 Each whole pass of this machine's runs took about twice release 2.1's record-run times (detailed route of the base 5,358 s against 2,813 s), so the times here are not comparable with release 2.1's.
 
 
+Layers
+------
+
+make eco-layers takes the XOR of release 2.0's GDS and the changed block's a layer at a time (reports/12_layers.txt, 444 s)::
+
+  layers that differ: M1 drawing M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+
+Against release 2.0, releases 2.1 and 2.2 together change nine masks, M1 to M5 and V1 to V4; release 2.1 alone changed M1 to M4 and V1 to V3, so V4 and M5 come from release 2.2's route of the scan_en port net, whose pin is on M5.
+M6 to M9, the vias between them and the base layers are release 2.0's.
+The XOR against release 2.1's own GDS was not taken, since the record run's build never made it.
+
+
 Timing
 ------
 

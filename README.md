@@ -33,6 +33,7 @@ Release 2.2 changes these figures of release 2.1 (record runs of both, sign-off 
 | registers without a clock arrival in shift (eco/unclocked.tcl) | 6,485 of 6,663 (on release 2.0's layout) | 0 of 6,663 |
 | spares used | 23 | 32 (9 more) |
 | nets rerouted by the change's route | 52 | 26 more |
+| masks that differ from release 2.0 (make eco-layers) | M1 to M4, V1 to V3 | M1 to M5, V1 to V4 (M5 and V4 for the scan_en port net) |
 
 Release 2.1's release run, `make signoff` in one call on a clean checkout of e3cba15 with an empty build folder, built release 2.0's layout, matched its committed digest, made the change and ended in SIGNOFF PASS (sce_eco: 30 passed) with every own check passing after 12,075 s, and `signoff run signoff/sce_eco.toml --release` on the same build ended in SIGNOFF PASS (runs/release_2_1.rst, The release run).
 
