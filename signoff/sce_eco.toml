@@ -41,6 +41,13 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken by a two-flop synchronizer in its own domain"
 
+# scan_en is free in the shift mode, so the synchronizers' first stages take the reset pins there too
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each taken by a two-flop synchronizer in its own domain, whose first stage takes its D input in the shift mode as well, since scan_en is timed free there"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
