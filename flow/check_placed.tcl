@@ -190,13 +190,38 @@ judge "pin edges" [expr { [llength $wrong] == 0 && [dict get $counts west] == 0 
   "north [dict get $counts north], east [dict get $counts east], south [dict get $counts south], west [dict get $counts west][expr { [llength $wrong] ? "; misplaced: [join [lrange $wrong 0 9] {, }]" : "" }]"
 
 # scan chains traced from each scan input to its scan output, through any buffers that repair added
+# A non-inverting AND, OR or AO cell with every input on one net passes that net on, as the spares of release
+# 2.2's scan_en delay do.
+proc single_input_net { inst } {
+  if { ![regexp {^(AND[0-9]|OR[0-9]|AO21x|AO22x)} [[$inst getMaster] getName]] } {
+    return "NULL"
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if { [llength [lsort -unique $nets]] != 1 } {
+    return "NULL"
+  }
+  return [lindex $nets 0]
+}
+
 proc source_net { net } {
   while { $net != "NULL" } {
     set driver [driver_of $net]
-    if { $driver == "NULL" || ![is_buffer [[$driver getInst] getMaster]] } {
+    if { $driver == "NULL" } {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    if { [is_buffer [$inst getMaster]] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [single_input_net $inst] != "NULL" } {
+      set net [single_input_net $inst]
+    } else {
+      break
+    }
   }
   return $net
 }
