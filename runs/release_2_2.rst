@@ -163,7 +163,26 @@ The record run
 The first three calls stopped at release 2.2's route (The route) and the fourth went on.
 The change's steps, the final stage, GDS and views and their reading (74 checks passed) ended; the times of this machine's steps were about twice release 2.1's record run's.
 
-The sign-off command and the own checks were still running when this record was written, and their verdict is not recorded here.
+In that fourth run the sign-off command failed crossings in the shift mode, where both resets' paths into their synchronizers' first stages were unlisted::
+
+  shift	cfg_rst_n	asynchronous	u_sync_cfg.first_stage	core_clk	UNLISTED
+  shift	core_rst_n	asynchronous	u_sync_core.first_stage	core_clk	UNLISTED
+
+With scan_en held at 1 the first stages took their scan inputs in the shift mode, and now their D inputs are timed there as well, so signoff/sce_eco.toml lists the synchronizer crossing in the shift mode beside func's.
+The run was stopped there, and the fifth, on the same build, ran the sign-off command and the own checks again.
+
+The fifth run, on b34b431, ended in SIGNOFF PASS::
+
+  SIGNOFF PASS sce_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+frozen passed 7 of 7 (0 cells added, removed, resized or moved, 71 nets rerouted against the goal of at most 78), goals 9 of 9, crossings 6 of 6, slack 36 of 36, drc 3 of 3 (0 violations in its draw) and lvs 7 of 7; the sign-off command took 2,358 s.
+Its figures: setup +3.5, +117.3 and +179.4 ps in func and +870.8, +892.1 and +903.7 ps in shift at SS, TT and FF; hold +8.0, +7.2 and +4.4 ps in both modes; workload power 71.95 mW; clock-pin slew 44.1 ps at TT; port skew 39.8 ps; IR drop 0.97% (6.8 mV).
+lock is not applicable because the build's checkout has no limits folder beside it.
+
+The own checks all passed but one: scan shift through the 8 chains, four-state outputs, latency 7, power (idle 0.941 mW and full load 40.722 mW without the spares, 0.974 and 40.754 mW with them, ratio 2.39%), clock slew (75.9 ps worst at SS on 8,669 pins), SLVT 0.10%, pins SAME against flow/pins.csv in the database and the abstract, and the lockstep bench.
+flow/check_placed.tcl failed its scan-chain item ("u_extrap_1/low[4] has SE off scan_en, ..."), since it traced scan_en only through buffers and inverters.
+It now also passes a non-inverting AND, OR or AO cell whose inputs all sit on one net, and `make check-placed` on the changed block's final database then passed all 9 items ("scan chains 0:core_clk 942, ..., 7:cfg_clk 55").
+That check was run alone after the mend, not in the same make call as the sign-off command.
 
 
 Left open
@@ -176,4 +195,6 @@ Left open
 - The masks that release 2.2 changes against release 2.1 were not measured; make eco-layers compares the changed block with release 2.0's GDS.
 - The bench judges no STATUS read between edges 3 and 6 of a core reset outside cases A and B, where it cannot know the core's state after edge 2, and does not check IRQ_STATUS.START on a start taken twice around a core reset; its second reset_core run repeats the first run's stimulus (both take +seed=1), so only the start values differ.
 - Sign-off's mutants do not reach the STATUS logic.
+- The DRC windows that release 2.2 touches were judged only as far as sign-off's own draw reached them, and make eco-drc-diff on them (ECO_DRC_STEPS=13) had judged 21 windows without a verdict when this was written; signoff/pending's 'tool:' row covers them.
+- The own checks ran in the record run's make call, and the placement check again alone after its mend.
 - Release 2.1's open items stand (runs/release_2_1.rst, Left open).

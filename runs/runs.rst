@@ -239,11 +239,21 @@ Slack is in func at SS unless the record says otherwise, and a dash marks a stag
      - release_2_2.rst
    * - release 2.2 record run 4 (make signoff SIGNOFF_FLAGS=--record)
      - b11b9cb, with 43bed6f's sign-off configuration
-     - the change, GDS, views and their reading; sign-off not recorded
+     - sign-off of the changed block, stopped after crossings failed in shift
      - +3.5 (TT +117.3, FF +179.4), change's timing step
      - 0
      - +8.0 (TT +7.2, FF +4.4), both modes
      - 0
-     - not recorded
+     - not reached
+     - 9,803 by Liberty with the spares, 32 of them used
+     - release_2_2.rst
+   * - release 2.2 record run 5 (make signoff SIGNOFF_FLAGS=--record)
+     - b34b431
+     - sign-off of the changed block and own checks (check_placed mended and run again alone)
+     - +3.5 (TT +117.3, FF +179.4)
+     - 0
+     - +8.0 (TT +7.2, FF +4.4), both modes
+     - 0
+     - 0 in sign-off's draw, router rules 0; SIGNOFF PASS sce_eco 28 passed, frozen 0 cells added, removed, resized or moved, 71 nets rerouted
      - 9,803 by Liberty with the spares, 32 of them used
      - release_2_2.rst

@@ -62,12 +62,12 @@ sce_eco,cell_area_um2,9803.13
 sce_eco,core_area_um2,42998.2
 sce_eco,die_area_um2,44808.4
 sce_eco,excepted_endpoints,8
-sce_eco,exceptions,6
-sce_eco,hold_slack_ns,0.004413
+sce_eco,exceptions,5
+sce_eco,hold_slack_ns,0.004444
 sce_eco,max_delays_ns,0.941
 sce_eco,period_ns,0.941
 sce_eco,power_mw,71.9488
-sce_eco,setup_slack_ns,0.003499
-sce_eco,synth_cells,60548
-sce_eco,timed_endpoints,29190
-sce_eco,wire_length_um,638911
+sce_eco,setup_slack_ns,0.003496
+sce_eco,synth_cells,60544
+sce_eco,timed_endpoints,35867
+sce_eco,wire_length_um,639141

@@ -13,20 +13,23 @@ Release 1.0's routed block is doc/images/sce_routed.png (runs/release_1_0.rst, c
 
 ## Status
 
-Release 2.2 is built by this commit and is not signed off, so release 2.1 (commit e3cba15) stays the release.
+Release 2.2 is signed off by its record run (the sign-off configuration and the own checks of commit b34b431, with flow/check_placed.tcl of the commit after it), and it is the release.
 It mends two faults of release 2.1 in the metal layers of release 2.1's layout, on the spares that release 2.1 left: STATUS.CORE_RESET now comes from the same core_clk edge as PHASE and ROUND, and the shift constraints time scan_en instead of holding it at 1, which had left every register behind a clock gate without a clock in the shift mode.
 Nine logic spares are rewired (an inverter for the read data, and a chain of eight ahead of the scan_en tree for the hold that scan_en's budget asks once it is timed), with no cell added, removed, moved or resized; the ID still reads 0x5CE00102.
 rtl/, tb/, model/ and constraints/ are release 2.0's, and the changes are eco/start_irq.patch and eco/status_scan.patch, applied in turn by make to a copy, with their sign-off configuration (signoff/sce_eco.toml).
-Its record run, `make signoff SIGNOFF_FLAGS=--record` on b11b9cb (with 43bed6f's sign-off configuration) in a build folder that had built release 2.0's layout from empty (matching eco/base_digest.txt) and release 2.1's change, made the change, passed its timing step in both modes at SS, TT and FF and the reading of its hand-off views (74 checks); the sign-off command and the own checks had not ended when this was written (runs/release_2_2.rst).
+Its record run, `make signoff SIGNOFF_FLAGS=--record` on b34b431 in a build folder that had built release 2.0's layout from empty (matching eco/base_digest.txt) and release 2.1's change (matching eco/release_2_1_digest.txt), made the change, passed its timing step in both modes at SS, TT and FF with every register clocked, read its hand-off views (74 checks passed) and ended in SIGNOFF PASS (sce_eco: 28 passed, frozen 7 of 7 and goals 9 of 9 among them; lock, antenna, rebuilt, levels, faults and record with nothing to judge) after 2,358 s of sign-off. Its own checks passed but for the placement check's scan-chain item, which did not trace scan_en through the delay chain; flow/check_placed.tcl, mended to trace it, then passed all 9 items on the same database (runs/release_2_2.rst). runs/signoff.csv holds its figures.
 No release run, `make signoff` in one call on a clean checkout with an empty build folder, has been made of release 2.2.
 Release 2.1 is commit e3cba15 (runs/release_2_1.rst), release 2.0 commit df87bf8, release 1.1 commit 0f708d2 and release 1.0 commit b6da4d9.
 
 Release 2.2 changes these figures of release 2.1 (record runs of both, sign-off unless named; runs/release_2_2.rst):
 
-| figure | release 2.1 | release 2.2 (the change's timing step, reports/13_timing.txt) |
+| figure | release 2.1 | release 2.2 |
 |---|---|---|
 | func setup at SS, TT, FF | +3.5, +117.3, +179.4 ps | +3.5, +117.3, +179.4 ps |
 | func hold at SS, TT, FF | +8.0, +7.2, +4.4 ps | +8.0, +7.2, +4.4 ps |
+| frozen against release 2.0 | 0 cells added, removed, resized or moved; 50 nets rerouted, goal at most 52 | 0 cells added, removed, resized or moved; 71 nets rerouted, goal at most 78 |
+| workload power; idle and full load without the spares (checks/power) | 71.95 mW; 0.941, 40.722 mW | 71.95 mW; 0.941, 40.722 mW |
+| clock-pin slew at TT, IR drop on VDD | 43.9 ps, 0.97% | 44.1 ps, 0.97% |
 | shift setup at SS | +870.8 ps | +870.8 ps |
 | shift hold at SS, TT, FF | timed with scan_en at 1, every gated register unclocked | +8.0, +7.2, +4.4 ps, with every register clocked |
 | scan_en hold and setup in shift, worst at SS | not timed | +458.8 ps and +3,970.0 ps |
@@ -85,7 +88,7 @@ runs/release_2_0.rst compares release 1.1 with release 2.0 figure by figure and 
 
 Closed: the specification and interface (doc/), the reference model, the RTL, the testbench, the constraints of both modes, the flow from synthesis to GDS with its post-route ECO stage, the hand-off views with their reading (74 checks passed in the record run), the integration notes (doc/integration.rst, for releases 2.0, 2.1 and 2.2), the own checks, sign-off, releases 1.0, 1.1 and 2.0, release 1.1's fold into the RTL, bench and model, release 2.0's pins from release 1.0's table, slew limit, spare cells, power aims, record run and release run, release 2.1's change, bench and model patch, lockstep against release 2.0, metal-only flow, record run and release run, and release 2.2's change, bench and constraints patch, second metal-only step and record run.
 
-Open in release 2.2: no release run in one call from an empty build folder has been made (the record run built in the same folder from the base on, in the calls that runs/release_2_2.rst lists); the route's second pass stopped on ORD-2008 in global routing, whose cause was not traced, so two held nets are opened from the first pass instead (eco/status_scan_opened.txt); the ID does not tell release 2.2 from release 2.1; the scan_en chain delays scan_en by about 0.56 ns at SS where 0.11 ns would do; the masks that release 2.2 changes against release 2.1 have not been measured (make eco-layers compares with release 2.0's GDS); the DRC windows that release 2.2 touches have been judged by no draw of sign-off's DRC yet; the bench does not judge STATUS reads between edges 3 and 6 of a core reset outside the two cases that hold the core's state known, nor IRQ_STATUS.START on a start taken twice around a core reset, and its second reset_core run repeats the first run's stimulus; sign-off's mutants do not reach the STATUS logic.
+Open in release 2.2: no release run in one call from an empty build folder has been made (the record run built in the same folder from the base on, in the calls that runs/release_2_2.rst lists); the route's second pass stopped on ORD-2008 in global routing, whose cause was not traced, so two held nets are opened from the first pass instead (eco/status_scan_opened.txt); the ID does not tell release 2.2 from release 2.1; the scan_en chain delays scan_en by about 0.56 ns at SS where 0.11 ns would do; the masks that release 2.2 changes against release 2.1 have not been measured (make eco-layers compares with release 2.0's GDS); the DRC windows that release 2.2 touches are judged only as far as sign-off's own draw reaches them (its DRC passed with 0 violations), and make eco-drc-diff on them (ECO_DRC_STEPS=13) had not ended when this was written; the bench does not judge STATUS reads between edges 3 and 6 of a core reset outside the two cases that hold the core's state known, nor IRQ_STATUS.START on a start taken twice around a core reset, and its second reset_core run repeats the first run's stimulus; sign-off's mutants do not reach the STATUS logic.
 
 Open in release 2.1: 13 of the 23 DRC windows that the change touches have not been judged by a draw of sign-off's DRC, since its draws seldom reach the windows by the South edge and it cannot name one, which signoff/pending lists with a 'tool:' reason, and make eco-drc-diff, the flow's KLayout deck on all 23 windows of release 2.0's GDS and the changed block's, stands in (0 new markers); sign-off's mutants do not reach the new logic, and one hand-made mutant there (START raised on the acknowledge alone) survives, argued unreachable; of four survivors of sign-off's mutants drawn with --seed 3 in release 2.0's fold and sequencer, two are argued equivalent and two were not analysed (runs/release_2_1.rst).
 
